@@ -1,0 +1,573 @@
+.. ============================================================================
+.. interface.rst  Ports, registers, packets and port timing
+.. ============================================================================
+
+==========================================
+Sisteron-LBIST interface specification
+==========================================
+
+1 Overview
+==========
+
+Sisteron-LBIST is reached from three sides. The core partition sees the scan
+chain pins, the clock-gate enables and the valid/ready handshake. The chip's
+register ring sees one ring stop with a 16-bit flit interface. The tester sees
+the block's own scan ports. This document gives everything that can be
+observed at those ports, with exact cycle timing, so that the block can be
+verified from it alone.
+
+The block is built with ``NUM_SLICES`` = S slices of 64 chains. The figures
+below are for S = 8 (512 chains) unless a formula is given. Chain ``c``
+belongs to slice ``c / 64`` and is bit ``c % 64`` of that slice's word.
+
+Clock edges are rising edges. "Edge n" of a clock is counted from a stated
+origin. A value "after edge n" is the value that a register drives from edge n
+until edge n + 1. A transfer "at edge n" means that valid and ready were both
+high before edge n and the transfer is counted at edge n.
+
+2 Ports
+=======
+
+2.1 Port list
+-------------
+
+The ports are grouped by interface. Every output is driven by a register at
+the port, and the valid, ready and enable outputs named in section 7 are also
+gated by their domain's reset.
+
+=====================  =====  =====  ===========  ==============================================
+Port                   Dir    Width  Clock        Function
+=====================  =====  =====  ===========  ==============================================
+``clk``                in     1      --           core clock, 1.1 GHz
+``rst_n``              in     1      async        reset of the ``clk`` domain, active low
+``chain_so``           in     64·S   ``clk``      scan-out of each core chain
+``chain_si``           out    64·S   ``clk``      scan-in of each core chain
+``chain_se``           out    1      ``clk``      scan enable of the core chains
+``cg_en``              out    3      ``clk``      clock enable of core clock-gate domains 0 to 2
+``hs_req_valid``       in     1      ``clk``      core offers an idle window
+``hs_req_ready``       out    1      ``clk``      block accepts the offer
+``hs_quiesce_valid``   out    1      ``clk``      block asks the core to quiesce
+``hs_quiesce_ready``   in     1      ``clk``      core is quiescent
+``hs_done_valid``      out    1      ``clk``      block reports the end of the window
+``hs_done_ready``      in     1      ``clk``      core takes the report
+``hs_done_status``     out    4      ``clk``      outcome, valid with ``hs_done_valid``
+``ring_clk``           in     1      --           register ring clock, 200 MHz
+``ring_rst_n``         in     1      async        reset of the ``ring_clk`` domain, active low
+``ring_in_valid``      in     1      ``ring_clk`` flit present on ``ring_in_data``
+``ring_in_data``       in     16     ``ring_clk`` incoming flit
+``ring_out_valid``     out    1      ``ring_clk`` flit present on ``ring_out_data``
+``ring_out_data``      out    16     ``ring_clk`` outgoing flit, zero when not valid
+``scan_mode``          in     1      static       block test mode
+``scan_en``            in     1      --           block scan shift enable
+``scan_in``            in     32     --           block scan chain inputs
+``scan_out``           out    32     --           block scan chain outputs
+=====================  =====  =====  ===========  ==============================================
+
+``clk`` and ``ring_clk`` are asynchronous to each other. In functional use
+``scan_mode`` and ``scan_en`` are held low. The block's own scan chains are
+described in the specification and are not used in functional operation.
+
+2.2 Idle values
+---------------
+
+With both domains out of reset and no segment running, the outputs hold the
+values below.
+
+=====================  ==========
+Output                 Idle value
+=====================  ==========
+``chain_si``           all zero
+``chain_se``           0
+``cg_en``              000
+``hs_req_ready``       1
+``hs_quiesce_valid``   0
+``hs_done_valid``      0
+``hs_done_status``     0000
+``ring_out_valid``     follows ring traffic
+=====================  ==========
+
+3 Segment operation
+===================
+
+3.1 Sequence
+------------
+
+A segment is one self-test window. The core offers an idle window on
+``hs_req``. If a segment is armed, the block reads its configuration, asks for
+quiescence, saves the core state while it loads pattern 0, applies the
+patterns with launch-on-capture, restores the state while it unloads the last
+response, compares the signatures and reports on ``hs_done``.
+
+Let N be the pattern count and L the chain length of the control word (section
+5.4). The segment is made of shift windows and pulse cycles in this order.
+
+===========================  ========================================  =============================
+Phase                        Ports                                     Cycles
+===========================  ========================================  =============================
+Save window                  ``chain_se`` = 1, ``cg_en`` = 111         L
+Pattern p (p = 0 .. N-1):
+  dead cycle                 ``chain_se`` = 0, ``cg_en`` = 000         1
+  launch cycle               ``chain_se`` = 0, ``cg_en`` = launch mask 1
+  capture cycle              ``chain_se`` = 0, ``cg_en`` = launch mask 1
+  restore gap (p = N-1 only) ``chain_se`` = 0, ``cg_en`` = 000         0 or more, see 3.4
+  window p + 1               ``chain_se`` = 1, ``cg_en`` = 111         L
+===========================  ========================================  =============================
+
+Window 0 is the save window. Windows 1 to N unload the responses of patterns
+0 to N-1. Windows 0 to N-1 load patterns 0 to N-1 on ``chain_si``. Window N
+loads the saved state back. The phases follow each other with no other cycle
+between them, and ``chain_se`` and ``cg_en`` are 0 and 000 before the save
+window and after window N.
+
+A shift edge is a ``clk`` edge before which ``chain_se`` was 1. Every window
+has exactly L shift edges. At the i-th shift edge of a window (i = 0 .. L-1)
+the block samples ``chain_so`` and the core takes ``chain_si``.
+
+3.2 What the block drives and samples
+-------------------------------------
+
+At the i-th shift edge of window w:
+
+* For w < N, ``chain_si[c]`` carries bit i of pattern w for chain c
+  (section 4.2).
+* For w = N, ``chain_si[c]`` carries bit c of the word that window 0 sampled at
+  its i-th shift edge (after error correction, section 4.4).
+* For w = 0, the sampled ``chain_so`` word is saved as row i of the state
+  store.
+* For w >= 1, the sampled ``chain_so`` word, with masked chains forced to 0,
+  is compacted into the slice MISRs (section 4.3).
+
+Because the core shifts the first bit of a window to the scan-out end after L
+shifts, window N leaves every chain exactly as window 0 found it. Chains
+shorter than L must be padded at their scan-in end by the integration.
+
+Inside the block the save path has exactly four register stages (capture,
+encode, write register and the SRAM array), so the word sampled at shift edge E
+is written into the SRAM at edge E + 3. The restore path has exactly five (SRAM
+output, read register, decode, transit and output register), so the word read
+at edge R is on ``chain_si`` after edge R + 4 and the core takes it at edge
+R + 5.
+
+3.3 Handshake
+-------------
+
+The three channels are valid/ready pairs on ``clk``. A valid output, once
+raised, stays high until its transfer. The block drops a valid or ready output
+right after the edge of its transfer, so that no transfer is counted twice even
+when the partner holds its signal high. The core may raise ``hs_req_valid`` at
+any time and may drop it before a transfer.
+
+==============  ==============================================================
+Event           Timing
+==============  ==============================================================
+hs_req          ``hs_req_ready`` is 1 whenever no segment runs, no report is
+                pending and the ``clk`` domain is out of reset. Let T0 be the
+                edge of the transfer. ``hs_req_ready`` is 0 after T0.
+Not armed       If no segment is armed at T0, ``hs_done_valid`` rises after
+                edge T0 + 1 with status ``1000``, and ``hs_quiesce_valid``
+                stays 0.
+Configuration   If a segment is armed, the block reads the weights, masks and
+                first seed. ``hs_quiesce_valid`` rises no later than edge
+                T0 + 32.
+hs_quiesce      Let Q be the edge of the transfer. ``hs_quiesce_valid`` is 0
+                after Q. The first shift edge of the save window is Q + 2 (so
+                ``chain_se`` is 1 after edge Q + 1).
+hs_done         ``hs_done_valid`` rises no later than 16 edges after the last
+                shift edge of window N, with the status of section 3.5. Let D
+                be the edge of the transfer. ``hs_done_valid`` and
+                ``hs_done_status`` are 0 after D and ``hs_req_ready`` is 1
+                after D.
+==============  ==============================================================
+
+The segment length is counted from T0 to the edge after which
+``hs_done_valid`` is first high. For a 128-pattern segment at L = 256 it is
+below 34,000 cycles when the core answers ``hs_quiesce`` within 16 cycles.
+
+Requests do not queue. While a segment runs or a report waits, ``hs_req_ready``
+is 0 and no request is taken.
+
+3.4 Restore gap
+---------------
+
+The restore reads start five edges before the first shift edge of window N,
+and they must not meet the last save writes on the store SRAM port. The first
+shift edge of window N is therefore no earlier than 9 edges after the last
+shift edge of window 0. Where the sequence of 3.1 would bring it earlier (a
+one-pattern segment, or L = 1), idle cycles are inserted after the last
+capture cycle, with ``chain_se`` = 0 and ``cg_en`` = 000, until it meets that
+bound exactly. In every other case the gap is empty.
+
+3.5 Status
+----------
+
+``hs_done_status`` is a set of flags. Status 0000 is a pass.
+
+=====  ======================  ================================================
+Bit    Name                    Set when
+=====  ======================  ================================================
+0      signature_fail          some slice's MISR differs from its expected
+                               signature
+1      ecc_uncorrectable       window N met at least one word with an
+                               uncorrectable error
+2      ecc_corrected           window N corrected at least one word
+3      not_armed               the request found no segment armed; no other
+                               bit is set with it
+=====  ======================  ================================================
+
+3.6 Clock-gate enables
+----------------------
+
+``cg_en[d]`` is 1 in a cycle when the core must clock domain d of its
+clock-gate domains in that cycle. Outside a segment it is 000 and the core's
+own enables apply. The launch mask is a field of the control word.
+
+4 Test data
+===========
+
+4.1 Pattern generator
+---------------------
+
+The pattern generator is a 128-bit linear feedback shift register with state
+``s[127:0]``. One step is
+
+    s' = { s[126:0], s[127] ^ s[125] ^ s[100] ^ s[98] }
+
+(taps 128, 126, 101 and 99, a maximum-length sequence). At the start of
+pattern p, when p is a multiple of the seed interval I, the generator is loaded
+with seed row p / I. Let S_k be the state k steps after that load (S_0 is the
+seed). Bit i of pattern p uses S_k with k = (p mod I) · L + i.
+
+Reseeding from stored seeds follows the mixed-mode scheme of "Development of a
+Functional Digital Integrated Circuit Testing System Using Mixed-Mode
+Technique", chapter 2.
+
+4.2 Phase shifter and weights
+-----------------------------
+
+Each chain c has three phase-shifter outputs x0, x1 and x2. Output
+j = 3c + n (n = 0, 1, 2) of state s is
+
+    x_n = s[a] ^ s[b] ^ s[e],  a = j mod 128,
+    b = (a + 7 + 8q) mod 128,  e = (a + 45 + 13q) mod 128,  q = j / 128
+
+The two-bit weight code of chain c selects the bit shifted in.
+
+====  ================  ===================
+Code  One-probability   Bit
+====  ================  ===================
+00    1/2               x0
+01    1/4               x0 & x1
+10    3/4               x0 | x1
+11    1/8               x0 & x1 & x2
+====  ================  ===================
+
+4.3 Response compaction
+-----------------------
+
+Each slice has a 64-bit MISR M, cleared at T0. At every shift edge of windows
+1 to N it takes the sampled word x of its 64 chains, with each masked chain's
+bit forced to 0:
+
+    M' = { M[62:0], 0 } ^ (M[63] ? 64'h1B : 0) ^ x
+
+(characteristic polynomial x^64 + x^4 + x^3 + x + 1). Bit i of x is chain
+64·slice + i. After window N each MISR is compared with the slice's expected
+signature.
+
+4.4 State store code
+--------------------
+
+Each slice's 64-bit word is saved with 8 check bits of an odd-weight-column
+(Hsiao) single-error-correcting, double-error-detecting code. Codeword bits 0
+to 63 are data bits (bit i is chain 64·slice + i) and bits 64 to 71 are check
+bits 0 to 7. The column of data bit i is the i-th 8-bit value of weight 3 in
+increasing numeric order for i < 56, and the (i - 56)-th value of weight 5 in
+increasing order for i >= 56. The column of check bit r is the value with only
+bit r set. Check bit r is the XOR of the data bits whose column has bit r set.
+
+On restore the syndrome is the XOR of the stored and recomputed check bits.
+
+=========================================  ======================================
+Syndrome                                   Outcome
+=========================================  ======================================
+zero                                       word used as read
+equal to a data bit's column               that bit inverted, word counted as
+                                           corrected
+one bit set                                data used as read, word counted as
+                                           corrected
+any other value                            data used as read, word counted as
+                                           uncorrectable
+=========================================  ======================================
+
+5 Configuration memory
+======================
+
+5.1 Row map
+-----------
+
+The configuration SRAM has 256 rows of 128 bits. Rows are written and read
+whole over the ring. The map below holds for S up to 10.
+
+==============  ==========================================================
+Rows            Contents
+==============  ==========================================================
+0 .. 127        seeds: bit b of a row is generator state bit b
+128 .. 127+S    weights: row 128 + s holds slice s, bits [2i+1:2i] are the
+                code of chain 64·s + i
+144 .. 143+S/2  masks: row 144 + k, bit i masks chain 128·k + i (1 = masked)
+152 .. 151+S/2  expected signatures: row 152 + k, bits [63:0] slice 2k and
+                bits [127:64] slice 2k + 1
+160             control word
+other rows      free for software, no effect
+==============  ==========================================================
+
+5.2 Control word
+----------------
+
+The control word decides whether a request runs a segment and how. The block
+keeps a copy of it in registers, taken whenever row 160 is written, and cleared
+by a reset of the ``clk`` domain. A segment uses the copy as it was before T0.
+Reading row 160 returns the SRAM row as written.
+
+=========  ==================  ===============================================
+Bits       Field               Meaning
+=========  ==================  ===============================================
+0          armed               1: a request runs a segment
+15:8       length_minus_1      chain length L = value + 1 (1 to 256)
+22:16      patterns_minus_1    pattern count N = value + 1 (1 to 128)
+30:24      interval_minus_1    seed interval I = value + 1 (1 to 128)
+34:32      launch_mask         ``cg_en`` in launch and capture cycles
+others     --                  stored, no effect
+=========  ==================  ===============================================
+
+A segment stays armed after it ends, so every later request runs a segment
+until the control word is written with armed = 0.
+
+6 Registers
+===========
+
+Registers are reached over the ring in the register space (section 8.2). Each
+reads as a 128-bit row, with unused bits 0. Writes to read-only or unused
+registers are ignored.
+
+======  =================  ======  ==============================================
+Index   Name               Access  Fields
+======  =================  ======  ==============================================
+0x00    STATUS             RO      [3:0] status of the last segment, [4]
+                                   segment running, [5] armed, [15:8] slices
+                                   whose signature failed in the last segment,
+                                   [31:16] armed segments completed (wraps)
+0x01    ECC_INJECT         RW      [0] enable, [1] double, [15:8] row,
+                                   [19:16] slice, [30:24] bit_a, [38:32] bit_b
+0x02    ECC_COUNT          RO      [15:0] words corrected, [31:16] words
+                                   uncorrectable, both saturating
+0x03    REFUSED_COUNT      RO      [15:0] ring writes refused during a
+                                   segment, saturating
+0x04    XING_DROP_COUNT    RO      [15:0] requests dropped by a reset of the
+                                   crossing, counted on the ``clk`` side,
+                                   saturating
+0x08+s  SIGNATURE_s        RO      [63:0] MISR of slice s, its final value
+                                   after a segment
+======  =================  ======  ==============================================
+
+All registers are cleared by a reset of the ``clk`` domain.
+
+While ECC_INJECT is enabled, every save window stores the codeword of slice
+``slice`` at row ``row`` with bit ``bit_a`` inverted, and bit ``bit_b`` too
+when ``double`` is set. Bit numbers follow section 4.4, and ``bit_b`` must
+differ from ``bit_a``. A row at or above L is never written, so nothing is
+injected.
+
+7 Resets
+========
+
+7.1 Each reset alone
+--------------------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchroniser on its own clock. In the tables below, edge 1 is the first edge
+of that clock at which the released reset is sampled high.
+
+========================  ==================================================
+Reset                     Effect
+========================  ==================================================
+``rst_n`` alone           Abandons a running segment without a report.
+                          ``chain_se``, ``cg_en``, ``hs_req_ready``,
+                          ``hs_quiesce_valid`` and ``hs_done_valid`` are 0
+                          from the moment ``rst_n`` falls, even with ``clk``
+                          stopped. ``chain_si`` and ``hs_done_status`` are 0
+                          from the first ``clk`` edge in reset. Registers and
+                          the control word copy are cleared, so no segment is
+                          armed. The SRAM contents stay. The ring stop goes on
+                          forwarding. The core's chains hold test data, so the
+                          integration resets the core with the block.
+``ring_rst_n`` alone      Clears the ring stop. ``ring_out_valid`` is 0 from the
+                          moment ``ring_rst_n`` falls, and flits that arrive
+                          are lost. A running segment goes on.
+Either                    Resets both halves of the ring crossing (section 8.5).
+========================  ==================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+
+7.2 First cycles after a reset
+------------------------------
+
+The first accesses after a release have the outcomes below.
+
+=================================  ==============================================
+Access                             Outcome
+=================================  ==============================================
+``hs_req`` after ``rst_n``         ``hs_req_ready`` is 1 after edge 3. A request
+                                   held through the release transfers at edge 4.
+Flit after ``ring_rst_n``          Flits sampled at edges 1 and 2 are lost; the
+                                   flit sampled at edge 3 is the first handled,
+                                   and is taken as a header.
+Ring request after ``rst_n``       With ``ring_rst_n`` high, edges counted on
+                                   ``ring_clk``: a write or fetch whose last
+                                   flit is sampled at edge 1 or earlier is
+                                   dropped and counted in the ring drop count;
+                                   from edge 2 on it is accepted.
+=================================  ==============================================
+
+8 Register ring
+===============
+
+8.1 Flits and forwarding
+------------------------
+
+The ring carries one 16-bit flit per ``ring_clk`` cycle and has no
+back-pressure. The stop takes a flit on every edge at which ``ring_in_valid``
+is high. A flit sampled at edge n is driven on ``ring_out`` after edge n + 1,
+changed as below or replaced by an empty cycle (``ring_out_valid`` = 0). The
+stop never adds a flit of its own. Packets are sent as consecutive flits. A
+cycle with ``ring_in_valid`` low inside a packet ends that packet: its
+remaining flits are never sent on, and a write or fetch cut short is dropped
+and counted in the ring drop count. The next flit is then taken as a header.
+
+8.2 Header and packets
+----------------------
+
+The first flit of a packet is its header.
+
+=======  ============  =========================================================
+Bits     Field         Meaning
+=======  ============  =========================================================
+15:12    hop           stops still to pass; 0 at the addressed stop
+11:10    type          00 write, 01 fetch, 10 poll, 11 reserved
+9        served        set by the stop that answered a poll
+8        not_ready     set with served when the response was not ready
+7:0      aux           carried unchanged; on a served poll, the ring drop count
+=======  ============  =========================================================
+
+The packet length follows from the type.
+
+========  ======  ==============================================================
+Type      Flits   Contents after the header
+========  ======  ==============================================================
+write     10      address flit, then data flits 0 to 7 (flit k is row bits
+                  [16k+15:16k])
+fetch     2       address flit
+poll      9       data flits 0 to 7
+reserved  1       none
+========  ======  ==============================================================
+
+The address flit is ``{7'b0, space, index[7:0]}``: space 0 is a
+configuration SRAM row, space 1 a register (section 6). Bits 15 to 9 are
+ignored.
+
+8.3 Forwarding rules
+--------------------
+
+The stop treats each packet by its header.
+
+=================================  ============================================
+Header on arrival                  Action
+=================================  ============================================
+hop != 0                           forwarded, hop decreased by 1, other flits
+                                   unchanged
+hop = 0, served = 1                forwarded unchanged
+hop = 0, served = 0, write         consumed (empty cycles on ``ring_out``),
+                                   request performed
+hop = 0, served = 0, fetch         consumed, request performed
+hop = 0, served = 0, poll          forwarded with served = 1, answered in place
+hop = 0, served = 0, reserved      consumed, no effect
+=================================  ============================================
+
+8.4 Reads
+---------
+
+A read is split in two. A fetch copies the addressed row or register through
+the crossing into the stop's response buffer. A later poll is answered in
+place: if every fetch accepted so far has completed, the stop sets served,
+clears not_ready, writes the ring drop count into aux and replaces the eight
+data flits with the buffer, flit k carrying bits [16k+15:16k]. Otherwise it
+sets served and not_ready, writes aux, and forwards the data flits unchanged.
+The buffer keeps the response of the latest completed fetch, so polls may be
+repeated. After a reset of the crossing the buffer holds no response, and
+polls are answered not-ready until a fetch completes.
+
+While ``clk`` runs and no segment runs, a fetch completes within 8
+``ring_clk`` cycles of its last flit. During a segment a fetch of an SRAM row
+waits for the configuration SRAM's port and may take longer.
+
+8.5 Crossing and conflicts
+--------------------------
+
+Writes and fetches addressed to the stop enter a two-entry queue in the
+crossing and are performed on the ``clk`` side in arrival order, so a fetch
+after a write to the same row returns the written data. An entry is held from
+the request's last flit until the ``clk`` side has performed it and the release
+has crossed back, at most 4 ``ring_clk`` cycles while ``clk`` runs at its
+functional period. A request that finds both entries held, or arrives while
+the crossing is in reset, is dropped and counted in the ring drop count.
+
+The ring drop count is 8 bits, saturating, held in the ring stop and cleared
+only by ``ring_rst_n``. It is returned in the aux field of every served poll.
+
+When either reset asserts, both halves of the crossing are reset. A request in
+the queue at that moment is either performed exactly once or not at all, never
+twice. The side that stays out of reset counts the requests that it cannot
+confirm as performed: the ring stop in the ring drop count when ``rst_n``
+alone asserts, the ``clk`` side in XING_DROP_COUNT when ``ring_rst_n`` alone
+asserts.
+
+Requests that meet on one resource have the outcomes below.
+
+=============================================  ================================
+Case                                           Outcome
+=============================================  ================================
+Write (row or register) while a segment runs,  refused, not performed,
+from T0 + 1 until the report transfer          REFUSED_COUNT increased
+Write performed at the edge T0                 performed; the segment sees it,
+                                               except a write of row 160,
+                                               whose old copy decides the
+                                               segment
+Fetch of a row while a segment runs            performed when the segment
+                                               leaves the SRAM port free
+Fetch of a register while a segment runs       performed at once, live value
+Poll before its fetch completes                answered not-ready
+Second fetch before the first is polled        buffer holds the later
+                                               response; polls are not-ready
+                                               until both complete
+Save writes and restore reads on a store SRAM  separated by the restore gap
+                                               (section 3.4)
+=============================================  ================================
+
+9 Verification core model
+=========================
+
+The testbench and the reference model use one core model, so that expected
+signatures can be computed ahead of a run. It has 64·S chains of L flops
+``q[c][j]``, with j = 0 at the scan-in end and j = L - 1 driving
+``chain_so[c]``. Chain c is in clock-gate domain c mod 3. At a ``clk`` edge,
+every chain whose domain has ``cg_en`` = 1 before the edge changes:
+
+* with ``chain_se`` = 1 it shifts: ``q[c][0]`` takes ``chain_si[c]`` and
+  ``q[c][j]`` takes ``q[c][j-1]``;
+* with ``chain_se`` = 0 it captures:
+  ``q[c][j]`` takes ``q[c][j] ^ q[c+1][j] ^ (q[c][j+1] & q[c+2][j+3])``,
+  indices of c modulo 64·S and of j modulo L, all read before the edge.
+
+Chains of other domains hold. A planted fault holds the capture value of one
+flop at 0. An unknown chain drives ``chain_so`` with values unrelated to its
+flops during windows 1 to N, and must be masked.
