@@ -1,0 +1,101 @@
+.. ============================================================================
+.. design_review.rst  Review findings on the block plan
+.. ============================================================================
+
+===================================
+Sisteron-LBIST design review
+===================================
+
+1 Method
+========
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each hunted one kind
+of failure: ordinary operation, limits with errors and mode changes, and the
+budgets. They worked concrete cases through the plan step by step,
+recomputed its budgets against the floorplan, the clock and power plans and
+the kit files, and reported only faults that they could show with a failing
+case. The plan was then fixed, and each fix now stands in the specification
+or the interface specification. Later work that changes the architecture is
+reviewed the same way.
+
+2 Findings
+==========
+
+The findings are listed below with the fix and the testbench run or flow run
+that covers each. A high finding breaks function or a target, and a medium
+one breaks a special case or costs margin.
+
+====  ============================================  ===========  ========================================  ========================================
+No.   Failing case                                  Severity     Fix, or reason for none                   Covered by
+====  ============================================  ===========  ========================================  ========================================
+1     A synchronous reset acts one edge late. With  high         Every handshake valid and ready output,   ``+test=reset_core`` asserts ``rst_n``
+      ``hs_req_ready`` high and ``rst_n`` falling                ``chain_se``, ``cg_en`` and               in a cycle with valid and ready both
+      mid-cycle, the core counts a transfer at the               ``ring_out_valid`` is gated by its        high and checks that no transfer is
+      next edge that the block drops in reset.                   domain's in-reset signal, which asserts   counted. The four-state Icarus
+      With ``clk`` stopped, ``chain_se`` and                     at once. The effect of each reset alone   simulation stops ``clk`` during reset
+      ``cg_en`` keep their mid-test values.                      is stated (interface specification,       and checks idle, known outputs.
+                                                                 section 7.1).
+2     The ring has no back-pressure. A one-flit     high         A read is split into a fetch, which       ``+test=ring_traffic`` reads this stop
+      read request frees one slot but its response               fills a response buffer in the ring       under saturated pass-through traffic,
+      needs nine, and saturated pass-through                     stop, and a later poll of eight empty     and its scoreboard checks every
+      traffic leaves none, so a forwarded or                     flits that the stop fills in place. The   forwarded flit in order and every
+      response flit is lost.                                     stop never inserts a flit (interface      response.
+                                                                 specification, sections 8.1 and 8.4).
+3     Each half of the ring crossing was reset by   high         Both halves are reset when either reset   ``+test=reset_ring`` and
+      its own domain only. ``ring_rst_n`` alone                  asserts. A request in flight is           ``+test=reset_core`` assert their reset
+      after an odd number of requests leaves the                 performed once or not at all and is       one cycle after the last flit of a ring
+      core side a phantom request that writes                    counted when it cannot be confirmed       write, then read back every
+      zeros to configuration row 0, and ``rst_n``                (interface specification, section 8.5).   configuration row. Each later write must
+      alone in mid-write replays the write.                                                                land exactly once.
+4     With handshake inputs captured only by a      high         A handshake input may pass through a few  ``+test=stalls`` runs an always-ready
+      flop, ``hs_done_valid`` cannot drop in the                 gates into the partner output's           core and a core that holds valid for two
+      cycle of its transfer, so an always-ready                  register, so a valid or ready output      cycles, and checks exactly one transfer
+      core takes every report twice.                             drops right after its transfer            per channel per segment.
+      ``hs_quiesce`` and ``hs_req`` fail the same                (interface specification, section 3.3).
+      way.
+5     An idle core raises ``hs_req_valid`` with no  medium       ``hs_req_ready`` is high whenever the     ``+test=not_armed`` raises
+      segment armed, and ``hs_req_ready`` stays                  block is idle and out of reset. A         ``hs_req_valid`` with nothing armed and
+      low until software arms one, which may never               request with nothing armed is answered    checks that ``hs_done_valid`` rises with
+      happen. The core cannot withdraw.                          at once on ``hs_done`` with the           the not-armed status after edge T0 + 1,
+                                                                 not-armed status and no quiesce.          with no ``hs_quiesce_valid``.
+6     At 52% and 2:1 the core is about 117 um tall  high         The band height is derived from the       The CI floorplan check asserts that no
+      at S = 8, and the 84 um SRAMs with their                   outline, and the floorplan script fails   macro halo reaches the band and prints
+      halo leave about 29 um for the south band.                 on an overlap. Utilisation is counted at  the utilisation. The trial floorplan at
+      At S = 6 the core is about 104 um and the                  the input of global placement after the   the chosen S is recorded in runs/.
+      band under 25 um.                                          scan swap. A slice count below 8 needs a
+                                                                 new macro plan first (specification,
+                                                                 section 6.2).
+7     The macro view gives 1.345 pJ per clock       medium       Every SRAM clock passes through           Sign-off power and IR drop on
+      edge, about 3 mW per macro at 1.1 GHz with                 ``lbist_clock_gate``, enabled by the      ``+test=workload``. The SRAM rows of the
+      the clock running, and sign-off adds its 3                 macro's chip enable.                      power report and the drop figures are
+      mW or 2 mW budget on top, so the IR analysis                                                         recorded in runs/.
+      sees about 36 mW of SRAM power (estimate).
+8     In a one-pattern segment the restore reads    medium       The sequencer delays the last window      ``+test=short_segment`` runs a
+      of rows 0 to 4 start while the save still                  until the last save write is done         one-pattern segment and a segment at
+      writes rows 252 to 255 on the same                         (interface specification, section 3.4).   chain length 1 and checks that the state
+      single-port SRAM.                                                                                    is restored exactly.
+9     A ring write to a seed or signature row       medium       Ring writes are refused and counted       ``+test=config_refusal`` writes the
+      during a segment changes the test under way,               while a segment runs (interface           configuration in mid-segment and checks
+      and a healthy core reports a failing                       specification, section 8.5).              an unchanged signature and the refusal
+      signature.                                                                                           count.
+10    About 1,050 port registers along two edges    medium       The clock tree balances the port          Sign-off clock check at every corner,
+      must have their clock arrivals within 45 ps                registers as one group (specification,    and the flow's skew report at the port
+      of the mean at SS and FF, which a stock                    section 7.2).                             registers, recorded in runs/.
+      clock tree does not give.
+11    The locked ``cells`` of 100,000 lets          not a fault  No change. ``cells`` is a ceiling on the  The trial synthesis count and the chosen
+      synthesis reach 150,000 cells.                             synthesis output, which settings alone    S, recorded in runs/.
+                                                                 can move by half. The size target is
+                                                                 held by counting at trial synthesis and
+                                                                 setting ``NUM_SLICES`` to come nearest
+                                                                 50,000 instances.
+12    A flit that arrives in the first              medium       The outcome of an access in the first     ``+test=first_access`` makes a handshake
+      ``ring_clk`` cycles after ``ring_rst_n`` is                cycles after each reset ends is stated    request and sends a ring flit in the
+      released may be lost, and the plan did not                 (interface specification, section 7.2).   first cycle after each reset ends.
+      say so.
+====  ============================================  ===========  ========================================  ========================================
+
+
+Every finding except 11 changed the plan. Findings 1 to 5, 8, 9 and 12 are
+covered by named runs of the testbench, and findings 6, 7, 10 and 11 by flow
+and sign-off runs whose figures are kept in runs/.
