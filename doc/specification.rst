@@ -223,15 +223,15 @@ Six fakeram macros of the ASAP7 platform hold the saved state, the check bits
 and the configuration. Each is reached through its wrapper, and its clock
 passes through ``lbist_clock_gate`` enabled by its chip enable.
 
-=======================  ===================  ==============  ===========================================
-Instance                 Macro                Size (um)       Contents
-=======================  ===================  ==============  ===========================================
-``u_store_0`` ..         ``fakeram_256x128``  16.72 x 84.0    saved state, row = shift index, [63:0]
-``u_store_3``                                                 slice 2k, [127:64] slice 2k + 1
-``u_check``              ``fakeram_256x64``   16.72 x 42.0    check bits, [8s+7:8s] slice s
-``u_config``             ``fakeram_256x128``  16.72 x 84.0    seeds, weights, masks, expected
-                                                              signatures, control word
-=======================  ===================  ==============  ===========================================
+=================  ===================  ==============  ==============================================
+Instance           Macro                Size (um)       Contents
+=================  ===================  ==============  ==============================================
+``u_store_0..3``   ``fakeram_256x128``  16.72 x 84.0    saved state, row = shift index, [63:0] slice
+                                                        2k, [127:64] slice 2k + 1
+``u_check``        ``fakeram_256x64``   16.72 x 42.0    check bits, [8s+7:8s] slice s
+``u_config``       ``fakeram_256x128``  16.72 x 84.0    seeds, weights, masks, expected signatures,
+                                                        control word
+=================  ===================  ==============  ==============================================
 
 The configuration rows are mapped in the interface specification, section 5.
 At other slice counts the store needs ceil(S/2) 256x128 macros and 8 S check
@@ -388,20 +388,17 @@ therefore be planned again before S is lowered below 8.
 
 Each interface has one edge, as listed below.
 
-========================================  ======================  ============
-Ports                                     Edge                    Layers
-========================================  ======================  ============
-``chain_so``, ``chain_si``                south, interleaved by   M3 and M5
-                                          chain index, chain 0
-                                          at the west end
-``chain_se``, ``cg_en``                   south, centre           M3 and M5
-``clk``, ``rst_n``                        north, centre           M5
-``hs_*``, ``scan_mode``, ``scan_en``,     north                   M5
-``scan_in``, ``scan_out``
-``ring_clk``, ``ring_rst_n``,             west                    M4
-``ring_in_*``
-``ring_out_*``                            east                    M4
-========================================  ======================  ============
+============================================  ==================================  =======
+Ports                                         Edge                                Layers
+============================================  ==================================  =======
+``chain_so``, ``chain_si``                    south, interleaved by chain index,  M3, M5
+                                              chain 0 at the west end
+``chain_se``, ``cg_en``                       south, centre                       M3, M5
+``clk``, ``rst_n``                            north, centre                       M5
+``hs_*``, ``scan_*``                          north                               M5
+``ring_clk``, ``ring_rst_n``, ``ring_in_*``   west                                M4
+``ring_out_*``                                east                                M4
+============================================  ==================================  =======
 
 The south edge carries 1,028 pins, one every 0.23 um, or one every 0.46 um
 on each of M3 and M5 against track pitches of 0.036 and 0.048 um. North
@@ -454,19 +451,23 @@ port's clock. The part left inside the block is the period less the outside
 delay and the setup uncertainty. For an input it covers the wire to the
 capture register, that register's setup and its arrival before the mean. For
 an output it covers the launch register's arrival after the mean, its
-clock-to-output and the wire to the pin. The budgets in ``func`` are listed
-below.
+clock-to-output and the wire to the pin.
 
-===================================  ========  =========  ========  ===========
-Ports                                Period    Outside    Inside    Direction
-===================================  ========  =========  ========  ===========
-``chain_so``                         909 ps    320 ps     562 ps    in
-``chain_si``, ``chain_se``           909 ps    320 ps     562 ps    out
-``cg_en``                            909 ps    410 ps     472 ps    out
-``hs_*``                             909 ps    450 ps     432 ps    in and out
-``ring_*``                           5.0 ns    2.5 ns     2,473 ps  in and out
-``scan_*``, every port in ``shift``  10 ns     5.0 ns     4,973 ps  in and out
-===================================  ========  =========  ========  ===========
+The block scan ports are timed at half the period of their chain's clock in
+every mode. The budgets are listed below.
+
+========================================  ========  =========  =========  ==========
+Ports                                     Period    Outside    Inside     Direction
+========================================  ========  =========  =========  ==========
+``chain_so``                              909 ps    320 ps     562 ps     in
+``chain_si``, ``chain_se``                909 ps    320 ps     562 ps     out
+``cg_en``                                 909 ps    410 ps     472 ps     out
+``hs_*``                                  909 ps    450 ps     432 ps     in and out
+``ring_*``                                5.0 ns    2.5 ns     2,473 ps   in and out
+``scan_*`` of ``clk`` chains (func)       909 ps    454.5 ps   427.5 ps   in and out
+``scan_*`` of ``ring_clk`` chains (func)  5.0 ns    2.5 ns     2,473 ps   in and out
+every port in ``shift``                   10 ns     5.0 ns     4,973 ps   in and out
+========================================  ========  =========  =========  ==========
 
 The handshake inputs pass through a few gates into the partner output's
 register, and that logic must fit in the 432 ps. The outside minimum delay
@@ -570,14 +571,14 @@ The RC table and the stage margins are set once, from a correlation report
 on the full block, and are not tuned per run after that. The report holds
 the two figures below, and both must hold on the final run.
 
-==============================================  ===========================
-Figure                                          Limit
-==============================================  ===========================
-Unit R and C of each layer M2 to M7 against     within 5%
-extraction
-Post-global-route slack against signed-off      within 30 ps at the 95th
-slack, 2,000 worst setup endpoints              percentile
-==============================================  ===========================
+========================================================  ========================
+Figure                                                    Limit
+========================================================  ========================
+Unit R and C of each layer M2 to M7, against extraction   within 5%
+Post-global-route slack against signed-off slack          within 30 ps at the 95th
+                                                          percentile of the 2,000
+                                                          worst setup endpoints
+========================================================  ========================
 
 Each stage's setup margin covers the slack expected to be lost between that
 stage and sign-off. The set-up starts from the values below, which the first
