@@ -334,8 +334,9 @@ Core width W               233.90 um
 =========================  ===========================================
 
 The outline is fixed at RTL freeze from the cell area of trial synthesis
-(section 10), rounded up to the placement grid. The die adds the floorplan
-script's core margin on each side.
+(section 10), rounded up to the placement grid. The die adds a core margin
+of 1.08 um on each side, so the first estimate of the die is 236.06 x
+119.11 um (28,117 um2).
 
 6.2 Macro arrangement
 ---------------------
@@ -347,8 +348,8 @@ per-slice logic. Its height is
 
     band = H - 84.0 - halo
 
-where the halo below each macro is 4 um. At S = 8 the band is
-116.95 - 84.0 - 4.0 = 28.95 um. The floorplan script derives the band from
+where the halo around each macro is 2 um. At S = 8 the band is
+116.95 - 84.0 - 2.0 = 30.95 um. The floorplan script derives the band from
 the outline and fails if a macro's halo would reach into it.
 
 The macros are placed from west to east as listed below.
@@ -379,9 +380,10 @@ mask and MISR. The PRPG, the at-speed sequencer and the control sequencer
 are placed at the centre, and the ring stop with its crossing at the west.
 
 Below S = 8 the band shrinks. At S = 7 the macros stay the same and the band
-is about 26 um. At S = 6 one store SRAM goes and the band is 16 to 23 um
-(cell area scaled with S, or not at all). The macro arrangement must
-therefore be planned again before S is lowered below 8.
+is about 28 um. At S = 6 one store SRAM goes and the band is 18 to 25 um
+(cell area scaled with S, or not at all), while each slice column still
+holds the same logic. The macro arrangement must therefore be planned again
+before S is lowered below 8.
 
 6.3 Pins
 --------
