@@ -192,10 +192,10 @@ is 0 and no request is taken.
 The restore reads start five edges before the first shift edge of window N,
 and they must not meet the last save writes on the store SRAM port. The first
 shift edge of window N is therefore no earlier than 9 edges after the last
-shift edge of window 0. Where the sequence of 3.1 would bring it earlier (a
-one-pattern segment, or L = 1), idle cycles are inserted after the last
-capture cycle, with ``chain_se`` = 0 and ``cg_en`` = 000, until it meets that
-bound exactly. In every other case the gap is empty.
+shift edge of window 0. The gap after the last capture cycle, with
+``chain_se`` = 0 and ``cg_en`` = 000, is therefore max(0, L + 8 - N · (L + 3))
+cycles. It is 5 cycles in every one-pattern segment, 1 at L = 1 and N = 2, and
+empty in all other cases.
 
 3.5 Status
 ----------
@@ -234,7 +234,7 @@ The pattern generator is a 128-bit linear feedback shift register with state
 
 (taps 128, 126, 101 and 99, a maximum-length sequence). At the start of
 pattern p, when p is a multiple of the seed interval I, the generator is loaded
-with seed row p / I. Let S_k be the state k steps after that load (S_0 is the
+with seed row p / I. A zero seed holds the generator at zero. Let S_k be the state k steps after that load (S_0 is the
 seed). Bit i of pattern p uses S_k with k = (p mod I) · L + i.
 
 Reseeding from stored seeds follows the mixed-mode scheme of "Development of a
@@ -247,8 +247,12 @@ Technique", chapter 2.
 Each chain c has three phase-shifter outputs x0, x1 and x2. Output
 j = 3c + n (n = 0, 1, 2) of state s is
 
-    x_n = s[a] ^ s[b] ^ s[e],  a = j mod 128,
-    b = (a + 7 + 8q) mod 128,  e = (a + 45 + 13q) mod 128,  q = j / 128
+    x_n = s[a] ^ s[a + d1] ^ s[a + d2],
+    d1 = 1 + (j mod 64),  d2 = d1 + 1 + j / 64,  a = (29 · j) mod (128 - d2)
+
+Every output has its own pair of tap distances (d1, d2), so no output's tap set
+is a shifted copy of another's. Such a copy would give the same sequence a few
+cycles late, and neighbouring chains would receive nearly equal patterns.
 
 The two-bit weight code of chain c selects the bit shifted in.
 
@@ -264,7 +268,8 @@ Code  One-probability   Bit
 4.3 Response compaction
 -----------------------
 
-Each slice has a 64-bit MISR M, cleared at T0. At every shift edge of windows
+Each slice has a 64-bit MISR M, cleared at the T0 of an armed segment (a
+not-armed request leaves it as it was). At every shift edge of windows
 1 to N it takes the sampled word x of its 64 chains, with each masked chain's
 bit forced to 0:
 
@@ -306,7 +311,7 @@ any other value                            data used as read, word counted as
 -----------
 
 The configuration SRAM has 256 rows of 128 bits. Rows are written and read
-whole over the ring. The map below holds for S up to 10.
+whole over the ring. The map below holds for S up to 10, with R = ceil(S / 2).
 
 ==============  ==========================================================
 Rows            Contents
@@ -314,8 +319,8 @@ Rows            Contents
 0 .. 127        seeds: bit b of a row is generator state bit b
 128 .. 127+S    weights: row 128 + s holds slice s, bits [2i+1:2i] are the
                 code of chain 64·s + i
-144 .. 143+S/2  masks: row 144 + k, bit i masks chain 128·k + i (1 = masked)
-152 .. 151+S/2  expected signatures: row 152 + k, bits [63:0] slice 2k and
+144 .. 143+R    masks: row 144 + k, bit i masks chain 128·k + i (1 = masked)
+152 .. 151+R    expected signatures: row 152 + k, bits [63:0] slice 2k and
                 bits [127:64] slice 2k + 1
 160             control word
 other rows      free for software, no effect
@@ -354,9 +359,10 @@ registers are ignored.
 Index   Name               Access  Fields
 ======  =================  ======  ==============================================
 0x00    STATUS             RO      [3:0] status of the last segment, [4]
-                                   segment running, [5] armed, [15:8] slices
-                                   whose signature failed in the last segment,
-                                   [31:16] armed segments completed (wraps)
+                                   segment running, [5] armed, [31:16] armed
+                                   segments completed (wraps), [47:32]
+                                   slices whose signature failed in the last
+                                   segment (bit s for slice s)
 0x01    ECC_INJECT         RW      [0] enable, [1] double, [15:8] row,
                                    [19:16] slice, [30:24] bit_a, [38:32] bit_b
 0x02    ECC_COUNT          RO      [15:0] words corrected, [31:16] words
@@ -375,8 +381,8 @@ All registers are cleared by a reset of the ``clk`` domain.
 While ECC_INJECT is enabled, every save window stores the codeword of slice
 ``slice`` at row ``row`` with bit ``bit_a`` inverted, and bit ``bit_b`` too
 when ``double`` is set. Bit numbers follow section 4.4, and ``bit_b`` must
-differ from ``bit_a``. A row at or above L is never written, so nothing is
-injected.
+differ from ``bit_a``. A bit number above 71 inverts nothing. A row at or
+above L is never written, so nothing is injected.
 
 7 Resets
 ========
