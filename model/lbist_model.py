@@ -109,11 +109,10 @@ WEIGHT_PROBABILITY = {0: 1 / 2, 1: 1 / 4, 2: 3 / 4, 3: 1 / 8}
 
 def phase_shifter_taps(chains):
     output = np.arange(3 * chains)
-    a = output % PRPG_BITS
-    group = output // PRPG_BITS
-    b = (a + 7 + 8 * group) % PRPG_BITS
-    e = (a + 45 + 13 * group) % PRPG_BITS
-    return a, b, e
+    near = 1 + output % 64
+    far = near + 1 + output // 64
+    a = (29 * output) % (PRPG_BITS - far)
+    return a, a + near, a + far
 
 
 def phase_outputs(states, taps):

@@ -30,11 +30,10 @@ def direct_prpg_step(state):
 
 
 def direct_phase_output(state, output):
-    group = output // 128
-    a = output % 128
-    b = (a + 7 + 8 * group) % 128
-    e = (a + 45 + 13 * group) % 128
-    return ((state >> a) ^ (state >> b) ^ (state >> e)) & 1
+    d1 = 1 + output % 64
+    d2 = d1 + 1 + output // 64
+    a = (29 * output) % (128 - d2)
+    return ((state >> a) ^ (state >> (a + d1)) ^ (state >> (a + d2))) & 1
 
 
 def direct_weighted(state, chain, code):
@@ -150,6 +149,13 @@ def test_phase_shifter_matches_formula():
         for c in range(CHAINS):
             assert bits[i, c] == direct_weighted(state, c, codes[c]), f"weighted bit {i} of chain {c} differs"
         state = direct_prpg_step(state)
+
+
+def test_phase_shifter_no_shifted_copies():
+    a, b, e = model.phase_shifter_taps(10 * 64)
+    assert a.min() >= 0 and e.max() < 128, "tap outside the generator"
+    shapes = set(zip((b - a).tolist(), (e - a).tolist()))
+    assert len(shapes) == len(a), "two outputs share tap distances"
 
 
 def test_weight_probabilities():
