@@ -1,0 +1,35 @@
+# ============================================================================
+# flow.sdc  implementation constraints for every flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Periods and port budgets (ps)
+# ----------------------------------------------------------------------------
+set clk_period       909
+set ring_clk_period  5000
+
+set chain_budget     320
+set cg_budget        410
+set hs_budget        450
+set ring_budget      2500
+
+# scan_mode and scan_en have no case analysis here, so that the flow repairs
+# the shift paths along with the functional ones.
+
+# ORFS reads a copy of this file from its results folder, where common.sdc is
+# missing, so the folder of SDC_FILE is tried next.
+set constraints [file dirname [file normalize [info script]]]
+if {![file exists [file join $constraints common.sdc]]} {
+    set constraints [file dirname [file normalize $::env(SDC_FILE)]]
+}
+source [file join $constraints common.sdc]
+
+# ----------------------------------------------------------------------------
+# Static test mode
+# ----------------------------------------------------------------------------
+# scan_mode changes only while both domains are idle, yet it reaches ring_clk
+# registers and ring_out_valid through the reset bypass, where the clk
+# crossing bound less the ring output budget cannot be met. One ring_clk
+# period bounds it instead, and hold is not checked on a static input.
+set_max_delay -ignore_clock_latency $ring_clk_period -from [get_ports scan_mode]
+set_false_path -hold -from [get_ports scan_mode]

@@ -1,0 +1,73 @@
+# ============================================================================
+# sisteron_lbist.toml  sign-off configuration of the block
+# ============================================================================
+include = "signoff/sisteron_lbist.limits.toml"
+design  = "design.json"
+
+# ----------------------------------------------------------------------------
+# Views from the flow
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/flow/results/asap7/sisteron_lbist/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/sisteron_lbist/base/6_final.odb"
+gds   = "build/flow/results/asap7/sisteron_lbist/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "scan mode bypasses the reset synchronisers, so the tester drives each domain's reset directly"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each reset asserts asynchronously and is released through lbist_reset_sync on every clock that it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_cdc.*toggle*"]
+reason = "request and release toggles of the ring crossing, each through an lbist_sync of two stages"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_cdc.*data*"]
+reason = "request and response data held stable until the synchronised toggle of the same domain enables capture"
+
+# ----------------------------------------------------------------------------
+# Scan inserted after synthesis
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after floorplan and stitched after global placement, so the netlists are compared with scan off"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+[power]
+workload = "test=workload"
