@@ -46,16 +46,18 @@ mkdir -p "$work"
 # Cell and SRAM models, run-time copies
 # ----------------------------------------------------------------------------
 # The kit's cell models exist for RVT only, so each is copied once more under
-# the LVT and SLVT names. The kit's fakeram model ORs a write into the old row,
-# so the copy writes the row instead. Its specify block is dropped, since
-# Icarus cannot parse the edge path in it.
+# the LVT and SLVT names, with 50 ps on flop and latch outputs so that a
+# zero-delay clock tree cannot race data. The kit's fakeram model ORs a write
+# into the old row, so the copy writes the row instead. Its specify block is
+# dropped, since Icarus cannot parse the edge path in it.
 cells=$flow_home/platforms/asap7/verilog/stdcell
 models=$work/models.v
 : > "$models"
 for flavour in R L SL; do
     for part in AO INVBUF OA SEQ SIMPLE; do
         file=$(ls "$cells"/asap7sc7p5t_${part}_RVT_TT_*.v 2>/dev/null) || fail "no $part cell models in $cells"
-        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_${flavour}/g" "$file" >> "$models"
+        sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_${flavour}/g" \
+            -e 's/^\(\s*\)buf (\(QN\?\), /\1buf #0.05 (\2, /' "$file" >> "$models"
     done
 done
 
