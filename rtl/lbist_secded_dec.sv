@@ -6,6 +6,8 @@ module lbist_secded_dec (
   input  logic [63:0] data,
   input  logic [7:0]  check,
   output logic [63:0] corrected_data,
+  output logic [7:0]  syndrome,
+  input  logic [7:0]  outcome_syndrome,
   output logic        corrected,
   output logic        uncorrectable
 );
@@ -42,9 +44,7 @@ module lbist_secded_dec (
   // --------------------------------------------------------------------------
 
   logic [7:0]  recomputed;
-  logic [7:0]  syndrome;
   logic [63:0] data_flip;
-  logic        check_error;
 
   lbist_secded_enc u_encode (
     .data  (data),
@@ -63,17 +63,27 @@ module lbist_secded_dec (
     end
   end
 
+  // The outcome is classified from a syndrome that the caller has
+  // registered, one stage after the correction, because the syndrome tree
+  // and the classification together are too deep for one cycle.
+  logic known_syndrome;
+
   always_comb begin
-    check_error = 1'b0;
+    known_syndrome = 1'b0;
+    for (int column = 0; column < 64; column++) begin
+      if (outcome_syndrome == COLUMNS[8*column +: 8]) begin
+        known_syndrome = 1'b1;
+      end
+    end
     for (int row = 0; row < 8; row++) begin
-      if (syndrome == 8'(1 << row)) begin
-        check_error = 1'b1;
+      if (outcome_syndrome == 8'(1 << row)) begin
+        known_syndrome = 1'b1;
       end
     end
   end
 
   assign corrected_data = data ^ data_flip;
-  assign corrected      = (|data_flip) | check_error;
-  assign uncorrectable  = (|syndrome) & !corrected;
+  assign corrected      = known_syndrome;
+  assign uncorrectable  = (|outcome_syndrome) & !known_syndrome;
 
 endmodule

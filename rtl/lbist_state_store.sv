@@ -145,18 +145,29 @@ module lbist_state_store #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ram_ce        <= 1'b0;
-      ram_we        <= 1'b0;
       read_issued_q <= 1'b0;
     end else begin
-      ram_ce        <= encode_valid_q | restore_q;
-      ram_we        <= encode_valid_q;
       read_issued_q <= restore_q & !encode_valid_q;
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
-    ram_addr    <= encode_valid_q ? encode_row_q : restore_row_q;
+    if (rst) begin
+      ram_ce <= 1'b0;
+      ram_we <= 1'b0;
+    end else begin
+      ram_ce <= encode_valid_q | restore_q;
+      ram_we <= encode_valid_q;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    ram_addr <= encode_valid_q ? encode_row_q : restore_row_q;
+  end
+
+  always_ff @(posedge clk) begin
     ram_wdata   <= {codeword_q[1][63:0], codeword_q[0][63:0]};
     check_wdata <= {codeword_q[1][71:64], codeword_q[0][71:64]};
   end
@@ -214,18 +225,44 @@ module lbist_state_store #(
   // ==========================================================================
 
   logic [1:0][63:0] decoded;
+  logic [1:0][7:0]  syndrome;
+  logic [1:0][7:0]  syndrome_q;
   logic [1:0]       corrected;
   logic [1:0]       uncorrectable;
+  logic             decode_valid_q;
   logic [127:0]     decoded_q;
 
   for (genvar half = 0; half < 2; half++) begin : g_decode
     lbist_secded_dec u_decode (
-      .data           (read_data_q[64*half +: 64]),
-      .check          (read_check_q[8*half +: 8]),
-      .corrected_data (decoded[half]),
-      .corrected      (corrected[half]),
-      .uncorrectable  (uncorrectable[half])
+      .data             (read_data_q[64*half +: 64]),
+      .check            (read_check_q[8*half +: 8]),
+      .corrected_data   (decoded[half]),
+      .syndrome         (syndrome[half]),
+      .outcome_syndrome (syndrome_q[half]),
+      .corrected        (corrected[half]),
+      .uncorrectable    (uncorrectable[half])
     );
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decode_valid_q <= 1'b0;
+    end else begin
+      decode_valid_q <= read_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decoded_q  <= {decoded[1], decoded[0]};
+    syndrome_q <= syndrome;
+  end
+
+  // ==========================================================================
+  // Transit register and error flags
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    restore_data <= decoded_q;
   end
 
   always_ff @(posedge clk) begin
@@ -233,21 +270,9 @@ module lbist_state_store #(
       ecc_corrected     <= '0;
       ecc_uncorrectable <= '0;
     end else begin
-      ecc_corrected     <= corrected & {2{read_valid_q}};
-      ecc_uncorrectable <= uncorrectable & {2{read_valid_q}};
+      ecc_corrected     <= corrected & {2{decode_valid_q}};
+      ecc_uncorrectable <= uncorrectable & {2{decode_valid_q}};
     end
-  end
-
-  always_ff @(posedge clk) begin
-    decoded_q <= {decoded[1], decoded[0]};
-  end
-
-  // ==========================================================================
-  // Transit register
-  // ==========================================================================
-
-  always_ff @(posedge clk) begin
-    restore_data <= decoded_q;
   end
 
   // ==========================================================================
