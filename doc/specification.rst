@@ -197,14 +197,14 @@ table below gives it at S = 8.
 ==================  ===========================================  =======
 Unit                Registers                                    Flops
 ==================  ===========================================  =======
-State store         4 x (encode 144, write 144, read 144,          2,752
-                    decode 128, transit 128)
+State store         4 x (encode 144, write 144, read 144,          2,816
+                    decode 128 and syndrome 16, transit 128)
 Chain I/O           512 capture + 512 output                       1,024
 Pattern source      PRPG 128, four copies of 128, weights          1,664
                     2 x 512
 Response unit       mask 512, MISR 512                             1,024
 Ring stop           flit registers, response buffer, crossing        450
-Total                                                              6,914
+Total                                                              6,978
 ==================  ===========================================  =======
 
 With the sequencers, the configuration registers and the counters, the block
