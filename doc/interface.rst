@@ -268,8 +268,8 @@ Code  One-probability   Bit
 4.3 Response compaction
 -----------------------
 
-Each slice has a 64-bit MISR M, cleared at the T0 of an armed segment (a
-not-armed request leaves it as it was). At every shift edge of windows
+Each slice has a 64-bit MISR M, cleared at edge T0 + 1 of an armed segment
+(a not-armed request leaves it as it was). At every shift edge of windows
 1 to N it takes the sampled word x of its 64 chains, with each masked chain's
 bit forced to 0:
 
@@ -358,7 +358,7 @@ registers are ignored.
 ======  =================  ======  ==============================================
 Index   Name               Access  Fields
 ======  =================  ======  ==============================================
-0x00    STATUS             RO      [3:0] status of the last segment, [4]
+0x00    STATUS             RO      [3:0] status of the last report, [4]
                                    segment running, [5] armed, [31:16] armed
                                    segments completed (wraps), [47:32]
                                    slices whose signature failed in the last
