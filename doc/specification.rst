@@ -644,14 +644,25 @@ Run                         What it checks
                             status
 ==========================  ====================================================
 
-The project's own scripts cover what sign-off does not measure: a scan shift
-simulation through every block chain, a four-state Icarus simulation in which
-no control output is unknown after reset (with ``clk`` stopped during reset
-too), the SLVT share, the two correlation figures, utilisation, and a CI
-check of the placed design against the floorplan and scan rules (outline,
-pin sides, macro orientation, keep-outs, chains, routing layers). The block
-is one flat level, so no flat timing across levels is needed. A check that
-cannot run fails.
+The project's own scripts cover what sign-off does not measure. They are
+listed below, and each fails when it cannot run.
+
+================================  ======================================================
+Script                            Check
+================================  ======================================================
+``scripts/scan_shift_sim.py``     scan shift through every block chain, length and
+                                  parity
+``scripts/four_state_reset.sh``   four-state reset simulation in Icarus, clocks stopped
+                                  in reset, no control output unknown
+``scripts/slvt_share.py``         SLVT share at most 28%
+``scripts/rc_correlation.tcl``    unit R and C against extraction, M2 to M7
+``scripts/slack_correlation.py``  global-route slack against signed-off slack
+CI floorplan check                placed design against the floorplan and scan rules
+                                  (outline, utilisation, pin sides, macro orientation,
+                                  keep-outs, chains, routing layers)
+================================  ======================================================
+
+The block is one flat level, so no flat timing across levels is needed.
 
 12 Sign-off
 ===========
