@@ -563,8 +563,8 @@ below 28% (about 14,000 cells at 50,000).
 The RC table takes each layer's capacitance at minimum width, with
 neighbours at 1.5 pitches and wires on the layers below and above. Before
 global route, signal wires use the mean of M2 to M5 and clock wires the M5
-values, which are much closer to the built tree than the kit's clock
-estimate.
+values, because the kit's own clock wire estimate (51 ohm/um) is far above
+the M5 wire (about 19 ohm/um) on which the tree is built.
 
 9.2 Correlation
 ---------------
