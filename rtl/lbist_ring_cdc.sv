@@ -161,8 +161,8 @@ module lbist_ring_cdc (
 
   // The clk half stays in reset until the ring half has been released, so
   // it never reads a write pointer that the ring half has yet to clear,
-  // however short the reset pulse. The requests it drops are counted once,
-  // on the first edge of its reset, while ring_rst_n alone is low.
+  // however short the reset pulse. The requests it drops are counted on
+  // the first edge of its reset, unless rst_n has reset the counter too.
   logic         ring_running;
   logic         ring_running_clk;
   logic         clk_half_rst;
