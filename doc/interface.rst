@@ -407,9 +407,13 @@ Reset                     Effect
                           armed. The SRAM contents stay. The ring stop goes on
                           forwarding. The core's chains hold test data, so the
                           integration resets the core with the block.
-``ring_rst_n`` alone      Clears the ring stop. ``ring_out_valid`` is 0 from the
-                          moment ``ring_rst_n`` falls, and flits that arrive
-                          are lost. A running segment goes on.
+``ring_rst_n`` alone      Clears the ring stop. ``ring_out_valid`` and
+                          ``ring_out_data`` are 0 from the moment
+                          ``ring_rst_n`` falls, and flits that arrive are
+                          lost. A running segment goes on. The ring master
+                          is reset with the ring and restarts at a packet
+                          boundary, because the first flit handled after the
+                          release is taken as a header.
 Either                    Resets both halves of the ring crossing (section 8.5).
 ========================  ==================================================
 
@@ -512,8 +516,9 @@ The buffer keeps the response of the latest completed fetch, so polls may be
 repeated. After a reset of the crossing the buffer holds no response, and
 polls are answered not-ready until a fetch completes.
 
-While ``clk`` runs and no segment runs, a fetch completes within 8
-``ring_clk`` cycles of its last flit. During a segment a fetch of an SRAM row
+While ``clk`` runs and no segment runs, a fetch has completed for a poll
+whose header is sampled 8 or more ``ring_clk`` edges after the edge that
+sampled the fetch's last flit. During a segment a fetch of an SRAM row
 waits for the configuration SRAM's port and may take longer.
 
 8.5 Crossing and conflicts
@@ -522,9 +527,9 @@ waits for the configuration SRAM's port and may take longer.
 Writes and fetches addressed to the stop enter a two-entry queue in the
 crossing and are performed on the ``clk`` side in arrival order, so a fetch
 after a write to the same row returns the written data. An entry is held from
-the request's last flit until the ``clk`` side has performed it and the release
-has crossed back, at most 4 ``ring_clk`` cycles while ``clk`` runs at its
-functional period. A request that finds both entries held, or arrives while
+the edge that samples the request's last flit until the ``clk`` side has
+performed it and the release has crossed back, at most 4 ``ring_clk`` edges
+later while ``clk`` runs at its functional period. A request that finds both entries held, or arrives while
 the crossing is in reset, is dropped and counted in the ring drop count.
 
 The ring drop count is 8 bits, saturating, held in the ring stop and cleared
@@ -533,9 +538,19 @@ only by ``ring_rst_n``. It is returned in the aux field of every served poll.
 When either reset asserts, both halves of the crossing are reset. A request in
 the queue at that moment is either performed exactly once or not at all, never
 twice. The side that stays out of reset counts the requests that it cannot
-confirm as performed: the ring stop in the ring drop count when ``rst_n``
-alone asserts, the ``clk`` side in XING_DROP_COUNT when ``ring_rst_n`` alone
-asserts.
+confirm as performed:
+
+* ``rst_n`` alone: the ring stop adds every request whose release has not come
+  back to the ring drop count. Some of them may have been performed, so
+  software reads such rows back.
+* ``ring_rst_n`` alone: the ``clk`` side adds to XING_DROP_COUNT every request
+  that it had seen and not performed. A request that the ``clk`` side had not
+  yet seen is lost with the ring stop's state, like every flit on the ring at
+  that moment, and is not counted.
+
+The ``clk`` half of the crossing is released only after the ring half, so a
+short ``rst_n`` pulse cannot make the ``clk`` side read stale queue
+pointers.
 
 Requests that meet on one resource have the outcomes below.
 
@@ -543,7 +558,7 @@ Requests that meet on one resource have the outcomes below.
 Case                                           Outcome
 =============================================  ================================
 Write (row or register) while a segment runs,  refused, not performed,
-from T0 + 1 until the report transfer          REFUSED_COUNT increased
+from T0 + 1 to the report transfer edge D      REFUSED_COUNT increased
 Write performed at the edge T0                 performed; the segment sees it,
                                                except a write of row 160,
                                                whose old copy decides the
