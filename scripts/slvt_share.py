@@ -40,21 +40,39 @@ def fail(text):
 def masters_from_netlist(path):
     text = open(path).read()
     text = re.sub(r"//[^\n]*|/\*.*?\*/|\(\*.*?\*\)", "", text, flags=re.S)
-    modules = set(re.findall(r"\bmodule\s+(\w+)", text))
-    if not modules:
+    cells = {}
+    for module, body in re.findall(r"\bmodule\s+(\S+?)\s*[(;](.*?)\bendmodule\b", text, flags=re.S):
+        cells[module] = collections.Counter()
+        for statement in body.split(";")[1:]:
+            words = statement.split()
+            if not words or words[0] in ("input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1",
+                                         "tri", "parameter", "localparam"):
+                continue
+            match = re.match(r"\s*(\\?\S+)\s+(\\?\S+)\s*\(", statement)
+            if not match:
+                fail(f"{path}: cannot parse statement '{' '.join(words)[:80]}'")
+            cells[module][match.group(1)] += 1
+    if not cells:
         fail(f"{path}: no module found")
-    found = []
-    for statement in text.split(";"):
-        words = statement.split()
-        if not words or words[0] in ("module", "endmodule", "input", "output", "inout", "wire", "reg",
-                                     "assign", "supply0", "supply1", "tri", "parameter", "localparam"):
-            continue
-        match = re.match(r"\s*(\\?\S+)\s+(\\?\S+)\s*\(", statement)
-        if not match:
-            fail(f"{path}: cannot parse statement '{' '.join(words)[:80]}'")
-        if match.group(1) not in modules:
-            found.append(match.group(1))
-    return found
+
+    # Cells of kept submodules count once for every instance
+    def flat(module, depth=0):
+        if depth > 50:
+            fail(f"{path}: module {module} instantiates itself")
+        total = collections.Counter()
+        for master, count in cells[module].items():
+            if master in cells:
+                for leaf, number in flat(master, depth + 1).items():
+                    total[leaf] += number * count
+            else:
+                total[master] += count
+        return total
+
+    used = {master for counts in cells.values() for master in counts}
+    tops = [module for module in cells if module not in used]
+    if len(tops) != 1:
+        fail(f"{path}: {len(tops)} top modules")
+    return list(flat(tops[0]).elements())
 
 
 def masters_from_odb(path):
