@@ -32,7 +32,8 @@ else
     [[ -f $design_json ]] || fail "$design_json not found"
     view=rtl
     mapfile -t sources < <(python3 -c 'import json, sys
-for name in json.load(open(sys.argv[1]))["files"]: print(name)' "$design_json") || fail "cannot read $design_json"
+for name in json.load(open(sys.argv[1]))["files"]: print(name)' "$design_json")
+    [[ ${#sources[@]} -gt 0 ]] || fail "no RTL files read from $design_json"
     for index in "${!sources[@]}"; do
         sources[index]=$root/${sources[index]}
         [[ -f ${sources[index]} ]] || fail "${sources[index]} not found"
