@@ -1,0 +1,1347 @@
+// ============================================================================
+// tb_sisteron_lbist.sv  Self-checking top-level testbench of Sisteron-LBIST
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module tb_sisteron_lbist;
+
+  localparam int SLICES = 8;
+  localparam int CHAINS = 64 * SLICES;
+
+  localparam real RING_PERIOD_NS = 5.0;
+  localparam real RING_PHASE_NS  = 1.313;
+  localparam int  SEGMENT_LIMIT  = 34000;
+
+  localparam int REG_STATUS     = 8'h00;
+  localparam int REG_ECC_INJECT = 8'h01;
+  localparam int REG_ECC_COUNT  = 8'h02;
+  localparam int REG_REFUSED    = 8'h03;
+  localparam int REG_XING_DROP  = 8'h04;
+  localparam int REG_SIGNATURE  = 8'h08;
+
+  localparam logic [127:0] INJECT_FIELDS = 128'h7f_7f0f_ff03;
+  localparam int ROW_CONTROL = 160;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real   period_ns = 0.909;
+  string test_name = "workload";
+  string case_dir = "tests/cases";
+  real   watchdog_us = 200.0;
+
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic clk_running = 1'b1;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("cases=%s", case_dir));
+  end
+
+  // clk stops low while clk_running is 0
+  initial begin
+    #(period_ns / 2.0);
+    forever begin
+      if (clk_running || clk)
+        clk = !clk;
+      #(period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    #(RING_PHASE_NS);
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = 1'b0;
+      #(RING_PERIOD_NS / 2.0);
+    end
+  end
+
+  // ==========================================================================
+  // Design and bench parts
+  // ==========================================================================
+
+  logic              hs_req_valid = 1'b0;
+  logic              hs_req_ready;
+  logic              hs_quiesce_valid;
+  logic              hs_quiesce_ready = 1'b0;
+  logic              hs_done_valid;
+  logic              hs_done_ready = 1'b0;
+  logic [3:0]        hs_done_status;
+  logic [CHAINS-1:0] chain_so;
+  logic [CHAINS-1:0] chain_si;
+  logic              chain_se;
+  logic [2:0]        cg_en;
+  logic              ring_in_valid;
+  logic [15:0]       ring_in_data;
+  logic              ring_out_valid;
+  logic [15:0]       ring_out_data;
+  logic [31:0]       scan_out;
+  logic              segment_on;
+
+  sisteron_lbist dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .chain_so         (chain_so),
+    .chain_si         (chain_si),
+    .chain_se         (chain_se),
+    .cg_en            (cg_en),
+    .hs_req_valid     (hs_req_valid),
+    .hs_req_ready     (hs_req_ready),
+    .hs_quiesce_valid (hs_quiesce_valid),
+    .hs_quiesce_ready (hs_quiesce_ready),
+    .hs_done_valid    (hs_done_valid),
+    .hs_done_ready    (hs_done_ready),
+    .hs_done_status   (hs_done_status),
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_n),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_data     (ring_in_data),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_data    (ring_out_data),
+    .scan_mode        (1'b0),
+    .scan_en          (1'b0),
+    .scan_in          (32'h0),
+    .scan_out         (scan_out)
+  );
+
+  // Expected configuration SRAM rows, control word copy and ECC_INJECT
+  logic [127:0] shadow_rows [256];
+  bit           shadow_known [256];
+  logic [127:0] control_copy = '0;
+  logic [127:0] inject = '0;
+
+  initial
+    for (int r = 0; r < 256; r++) begin
+      shadow_rows[r] = '0;
+      shadow_known[r] = 0;
+    end
+
+  tb_core_model #(.CHAINS(CHAINS)) u_core (
+    .clk        (clk),
+    .chain_se   (chain_se),
+    .cg_en      (cg_en),
+    .chain_si   (chain_si),
+    .chain_so   (chain_so),
+    .segment_on (segment_on)
+  );
+
+  tb_segment_monitor #(.SLICES(SLICES)) u_monitor (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .hs_req_valid     (hs_req_valid),
+    .hs_req_ready     (hs_req_ready),
+    .hs_quiesce_valid (hs_quiesce_valid),
+    .hs_quiesce_ready (hs_quiesce_ready),
+    .hs_done_valid    (hs_done_valid),
+    .hs_done_ready    (hs_done_ready),
+    .hs_done_status   (hs_done_status),
+    .chain_se         (chain_se),
+    .cg_en            (cg_en),
+    .chain_si         (chain_si),
+    .chain_so         (chain_so),
+    .control_copy     (control_copy),
+    .config_rows      (shadow_rows),
+    .inject           (inject),
+    .segment_on       (segment_on)
+  );
+
+  tb_ring_master u_ring (
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .rst_n           (rst_n),
+    .segment_running (segment_on),
+    .clk_running     (clk_running),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data)
+  );
+
+  // ==========================================================================
+  // Core side of the handshake
+  // ==========================================================================
+
+  int quiesce_delay = 16;
+  int done_delay = 3;
+  bit always_ready = 0;
+  bit hold_two = 0;
+  bit request_wanted = 0;
+
+  bit request_hold = 0;
+  bit quiesce_hold = 0;
+  bit done_hold = 0;
+  int quiesce_wait = 0;
+  int done_wait = 0;
+
+  // Ready is raised so that the transfer comes the given number of edges
+  // after the valid rose; always_ready holds it high throughout.
+  always @(posedge clk) begin
+    if (hs_req_valid && hs_req_ready) begin
+      request_wanted = 0;
+      if (hold_two)
+        request_hold = 1;
+      else
+        hs_req_valid <= 1'b0;
+    end else if (request_hold) begin
+      request_hold = 0;
+      hs_req_valid <= 1'b0;
+    end else begin
+      hs_req_valid <= request_wanted;
+    end
+
+    if (always_ready) begin
+      hs_quiesce_ready <= 1'b1;
+    end else if (hs_quiesce_valid && hs_quiesce_ready) begin
+      quiesce_wait = 0;
+      if (hold_two)
+        quiesce_hold = 1;
+      else
+        hs_quiesce_ready <= 1'b0;
+    end else if (quiesce_hold) begin
+      quiesce_hold = 0;
+      hs_quiesce_ready <= 1'b0;
+    end else if (hs_quiesce_valid) begin
+      quiesce_wait++;
+      if (quiesce_wait >= quiesce_delay - 1)
+        hs_quiesce_ready <= 1'b1;
+    end else begin
+      quiesce_wait = 0;
+      hs_quiesce_ready <= 1'b0;
+    end
+
+    if (always_ready) begin
+      hs_done_ready <= 1'b1;
+    end else if (hs_done_valid && hs_done_ready) begin
+      done_wait = 0;
+      if (hold_two)
+        done_hold = 1;
+      else
+        hs_done_ready <= 1'b0;
+    end else if (done_hold) begin
+      done_hold = 0;
+      hs_done_ready <= 1'b0;
+    end else if (hs_done_valid) begin
+      done_wait++;
+      if (done_wait >= done_delay - 1)
+        hs_done_ready <= 1'b1;
+    end else begin
+      done_wait = 0;
+      hs_done_ready <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  int errors = 0;
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 60)
+      $display("MISMATCH bench %0t ns: %s", $realtime, text);
+  endtask
+
+  function automatic int total_errors();
+    return errors + u_monitor.errors + u_ring.errors;
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    total = total_errors();
+    $display("run %s: %0d segments, %0d reports, ring flits forwarded %0d, polls served %0d, errors %0d",
+             test_name, u_monitor.armed_reports, u_monitor.reports, u_ring.flits_forwarded,
+             u_ring.answers_served, total);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_us * 1000.0) begin
+        fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, watchdog_us));
+        finish_run();
+      end
+    end
+
+  // Stop early once a run has clearly failed
+  always @(posedge ring_clk)
+    if (total_errors() > 200) begin
+      $display("too many mismatches, run stopped");
+      finish_run();
+    end
+
+  // ==========================================================================
+  // Ring access
+  // ==========================================================================
+
+  task automatic write_row(input int index, input logic [127:0] data);
+    u_ring.write_packet(1'b0, 8'(index), data);
+    shadow_rows[index] = data;
+    shadow_known[index] = 1;
+    if (index == ROW_CONTROL)
+      control_copy = data;
+  endtask
+
+  task automatic write_register(input int index, input logic [127:0] data);
+    u_ring.write_packet(1'b1, 8'(index), data);
+    if (index == REG_ECC_INJECT)
+      inject = data & INJECT_FIELDS;
+  endtask
+
+  task automatic read_row(input int index, output logic [127:0] data);
+    bit ok;
+    u_ring.drain();
+    u_ring.read(1'b0, 8'(index), data, ok);
+  endtask
+
+  task automatic read_register(input int index, output logic [127:0] data);
+    bit ok;
+    u_ring.drain();
+    u_ring.read(1'b1, 8'(index), data, ok);
+  endtask
+
+  task automatic check_row(input int index);
+    logic [127:0] data;
+    read_row(index, data);
+    if (shadow_known[index] && data !== shadow_rows[index])
+      fail($sformatf("config row %0d reads %h, expected %h", index, data, shadow_rows[index]));
+  endtask
+
+  task automatic check_register(input int index, input logic [127:0] expected, input logic [127:0] care = '1);
+    logic [127:0] data;
+    read_register(index, data);
+    if ((data & care) !== (expected & care))
+      fail($sformatf("register %0h reads %h, expected %h (bits %h)", index, data, expected, care));
+  endtask
+
+  // Reading row 160 back also waits until every earlier write is performed
+  task automatic sync_config();
+    check_row(ROW_CONTROL);
+  endtask
+
+  // ==========================================================================
+  // Cases
+  // ==========================================================================
+
+  logic [131:0] case_rows [256];
+  logic [63:0]  case_expect [16];
+  logic [63:0]  fault_expect [16];
+  string        case_name = "";
+  int           case_length = 1;
+
+  task automatic read_hex_rows(input string name);
+    string path;
+    int    handle;
+    path = {case_dir, "/", name, ".rows.hex"};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("case file %s missing", path));
+      finish_run();
+    end
+    $fclose(handle);
+    for (int r = 0; r < 256; r++)
+      case_rows[r] = 'x;
+    $readmemh(path, case_rows);
+    for (int r = 0; r < 256; r++)
+      if ($isunknown(case_rows[r])) begin
+        fail($sformatf("case file %s has no row %0d", path, r));
+        finish_run();
+      end
+  endtask
+
+  task automatic read_hex_expect(input string name, output logic [63:0] words [16]);
+    string path;
+    int    handle;
+    path = {case_dir, "/", name, ".expect.hex"};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("case file %s missing", path));
+      finish_run();
+    end
+    $fclose(handle);
+    for (int k = 0; k < 16; k++)
+      words[k] = 'x;
+    $readmemh(path, words);
+    for (int k = 0; k < 16; k++)
+      if ($isunknown(words[k])) begin
+        fail($sformatf("case file %s has no word %0d", path, k));
+        finish_run();
+      end
+  endtask
+
+  // Rows of the case over the ring, a fresh core of its chain length
+  task automatic load_case(input string name);
+    case_name = name;
+    read_hex_rows(name);
+    read_hex_expect(name, case_expect);
+    case_length = int'(case_rows[ROW_CONTROL][15:8]) + 1;
+    for (int r = 0; r < 256; r++)
+      if (case_rows[r][128])
+        write_row(r, case_rows[r][127:0]);
+    sync_config();
+    u_core.fill(case_length, case_length + 17);
+    $display("case %s: L %0d, N %0d, I %0d, launch mask %b", name, case_length,
+             int'(case_rows[ROW_CONTROL][22:16]) + 1, int'(case_rows[ROW_CONTROL][30:24]) + 1,
+             case_rows[ROW_CONTROL][34:32]);
+  endtask
+
+  // Control word of the loaded case with the armed bit set as given
+  task automatic write_control(input bit armed);
+    logic [127:0] word;
+    word = case_rows[ROW_CONTROL][127:0];
+    word[0] = armed;
+    write_row(ROW_CONTROL, word);
+    sync_config();
+  endtask
+
+  // ==========================================================================
+  // Segments
+  // ==========================================================================
+
+  int completed_segments = 0;
+  logic [3:0] last_status = 4'h0;
+  logic [SLICES-1:0] last_failing = '0;
+
+  task automatic wait_clk(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Step past a ring_clk edge, so that the ring master has counted it
+  task automatic ring_step();
+    @(posedge ring_clk);
+    #0.5;
+  endtask
+
+  task automatic ring_wait_until(input longint edge_number);
+    while (u_ring.edge_count < edge_number)
+      ring_step();
+  endtask
+
+  // Wait until the ring master has seen the last flit of a further request
+  task automatic ring_wait_request(input int count_before);
+    int bound;
+    bound = 0;
+    while (u_ring.request_count == count_before && bound < 1000) begin
+      ring_step();
+      bound++;
+    end
+    if (u_ring.request_count == count_before)
+      fail("bench: request never reached the stop");
+  endtask
+
+  // One request through to the report transfer
+  task automatic request_and_wait(input int limit = 40000);
+    int reports;
+    int bound;
+    reports = u_monitor.reports;
+    request_wanted = 1;
+    bound = 0;
+    while (u_monitor.reports == reports && bound < limit) begin
+      @(posedge clk);
+      bound++;
+    end
+    request_wanted = 0;
+    if (u_monitor.reports == reports)
+      fail($sformatf("no report within %0d edges of the request", limit));
+    wait_clk(2);
+  endtask
+
+  task automatic check_restored(input string label);
+    int count;
+    int chain;
+    int flop;
+    count = u_core.mismatches(chain, flop);
+    if (count != 0)
+      fail($sformatf("%s: core state not restored, %0d flops differ, first chain %0d flop %0d",
+                     label, count, chain, flop));
+  endtask
+
+  task automatic check_status_register();
+    logic [127:0] expected;
+    expected = '0;
+    expected[3:0] = last_status;
+    expected[5] = control_copy[0];
+    expected[31:16] = 16'(completed_segments);
+    expected[32 +: SLICES] = last_failing;
+    check_register(REG_STATUS, expected);
+  endtask
+
+  int segment_transfers [3];
+
+  // Armed segment of the loaded case: request, then report checked against the model
+  task automatic begin_segment();
+    segment_transfers[0] = u_monitor.transfers_req;
+    segment_transfers[1] = u_monitor.transfers_quiesce;
+    segment_transfers[2] = u_monitor.transfers_done;
+    segment_reports = u_monitor.reports;
+    u_core.snapshot();
+    request_wanted = 1;
+  endtask
+
+  int segment_reports = 0;
+
+  task automatic end_segment(input string label, input logic [63:0] words [16], input int limit = 40000);
+    logic [127:0] data;
+    int bound;
+
+    bound = 0;
+    while (u_monitor.reports == segment_reports && bound < limit) begin
+      @(posedge clk);
+      bound++;
+    end
+    request_wanted = 0;
+    if (u_monitor.reports == segment_reports) begin
+      fail($sformatf("%s: no report within %0d edges of the request", label, limit));
+      finish_run();
+    end
+    wait_clk(2);
+
+    if (u_monitor.transfers_req != segment_transfers[0] + 1 ||
+        u_monitor.transfers_quiesce != segment_transfers[1] + 1 ||
+        u_monitor.transfers_done != segment_transfers[2] + 1)
+      fail($sformatf("%s: transfers req %0d quiesce %0d done %0d in one segment", label,
+                     u_monitor.transfers_req - segment_transfers[0],
+                     u_monitor.transfers_quiesce - segment_transfers[1],
+                     u_monitor.transfers_done - segment_transfers[2]));
+    if (u_monitor.report_status !== words[0][3:0])
+      fail($sformatf("%s: status %b, model %b", label, u_monitor.report_status, words[0][3:0]));
+    if (u_monitor.predicted_failing !== words[1][SLICES-1:0])
+      fail($sformatf("%s: failing slices %b, model %b", label, u_monitor.predicted_failing, words[1][SLICES-1:0]));
+    for (int s = 0; s < SLICES; s++) begin
+      if (u_monitor.signature[s] !== words[3 + s])
+        fail($sformatf("%s: bench MISR of slice %0d %h, model %h", label, s, u_monitor.signature[s], words[3 + s]));
+      read_register(REG_SIGNATURE + s, data);
+      if (data !== {64'h0, words[3 + s]})
+        fail($sformatf("%s: SIGNATURE_%0d reads %h, model %h", label, s, data, words[3 + s]));
+    end
+    check_restored(label);
+
+    completed_segments++;
+    last_status = u_monitor.report_status;
+    last_failing = u_monitor.predicted_failing;
+    check_status_register();
+    $display("%s: status %b, %0d cycles from T0 to hs_done_valid", label, u_monitor.report_status,
+             u_monitor.segment_cycles);
+  endtask
+
+  task automatic armed_segment(input string label, input logic [63:0] words [16]);
+    begin_segment();
+    end_segment(label, words);
+  endtask
+
+  // Until the value after the current edge is at schedule position k
+  task automatic wait_position(input longint k, input int limit = 40000);
+    int bound;
+    bound = 0;
+    while (u_monitor.run_position < k && bound < limit) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      bound++;
+    end
+    if (u_monitor.run_position < k)
+      fail($sformatf("segment never reached schedule position %0d", k));
+  endtask
+
+  // Schedule positions of the loaded case
+  function automatic longint position_save();
+    return 1 + case_length / 2;
+  endfunction
+
+  function automatic longint position_test();
+    return 1 + case_length + (case_length + 3) + case_length / 2;
+  endfunction
+
+  function automatic longint position_restore();
+    int patterns;
+    int gap;
+    patterns = int'(case_rows[ROW_CONTROL][22:16]) + 1;
+    gap = case_length + 8 - patterns * (case_length + 3);
+    if (gap < 0)
+      gap = 0;
+    return 1 + case_length + patterns * (case_length + 3) + gap - case_length / 2;
+  endfunction
+
+  task automatic not_armed_request(input string label);
+    int quiesces;
+    quiesces = u_monitor.transfers_quiesce;
+    request_and_wait(100);
+    if (u_monitor.report_status !== 4'b1000)
+      fail($sformatf("%s: status %b, expected not armed", label, u_monitor.report_status));
+    if (u_monitor.transfers_quiesce != quiesces)
+      fail($sformatf("%s: quiesce transfer on a not-armed request", label));
+  endtask
+
+  // Registers after a reset of the clk domain
+  task automatic check_cleared_registers();
+    check_register(REG_STATUS, '0, ~128'hf);
+    check_register(REG_ECC_INJECT, '0);
+    check_register(REG_ECC_COUNT, '0);
+    check_register(REG_REFUSED, '0);
+    check_register(REG_XING_DROP, '0);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic clk_domain_reset_state();
+    control_copy = '0;
+    inject = '0;
+    completed_segments = 0;
+    last_status = 4'h0;
+    last_failing = '0;
+  endtask
+
+  task automatic assert_rst();
+    rst_n = 1'b0;
+    clk_domain_reset_state();
+  endtask
+
+  // Release half a period after a clk edge, then wait for hs_req_ready
+  task automatic release_rst();
+    @(posedge clk);
+    #(period_ns / 2.0);
+    rst_n = 1'b1;
+    wait_clk(5);
+  endtask
+
+  task automatic startup();
+    #0.2;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #30.1;
+    ring_rst_n = 1'b1;
+    #7.3;
+    rst_n = 1'b1;
+    wait_clk(6);
+    u_ring.wait_edges(4);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  logic [127:0] pattern_state = 128'h0123_4567_89ab_cdef_fedc_ba98_7654_3210;
+
+  function automatic logic [127:0] row_value();
+    pattern_state = {pattern_state[126:0], pattern_state[127] ^ pattern_state[125] ^ pattern_state[100] ^
+                     pattern_state[98]};
+    pattern_state = {pattern_state[62:0], pattern_state[127:63]} ^ (pattern_state >> 17);
+    return pattern_state;
+  endfunction
+
+  task automatic check_outputs_idle(input string label);
+    if (hs_req_ready !== 1'b0 || hs_quiesce_valid !== 1'b0 || hs_done_valid !== 1'b0 || chain_se !== 1'b0 ||
+        cg_en !== 3'b000)
+      fail($sformatf("%s: outputs not idle in reset: ready %b quiesce %b done %b se %b cg %b", label,
+                     hs_req_ready, hs_quiesce_valid, hs_done_valid, chain_se, cg_en));
+  endtask
+
+  task automatic stop_clk();
+    clk_running = 1'b0;
+    #(2.0 * period_ns);
+  endtask
+
+  task automatic start_clk();
+    clk_running = 1'b1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // workload
+  // --------------------------------------------------------------------------
+
+  task automatic run_workload();
+    watchdog_us = 120.0;
+    startup();
+    load_case("workload");
+    armed_segment("workload", case_expect);
+    $display("FIGURE segment_cycles %0d", u_monitor.segment_cycles);
+    if (u_monitor.segment_cycles > SEGMENT_LIMIT)
+      fail($sformatf("segment takes %0d cycles, limit %0d", u_monitor.segment_cycles, SEGMENT_LIMIT));
+    if (u_monitor.segment_cycles > case_expect[2])
+      fail($sformatf("segment takes %0d cycles, beyond the interface bounds (%0d)", u_monitor.segment_cycles,
+                     case_expect[2]));
+    check_register(REG_ECC_COUNT, '0);
+    check_register(REG_REFUSED, '0);
+    check_register(REG_XING_DROP, '0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_core: rst_n alone in each phase of a segment and in a ring write
+  // --------------------------------------------------------------------------
+
+  task automatic core_reset_in_segment(input string label, input longint position, input bit clock_stopped);
+    logic       not_ready;
+    logic [7:0] aux;
+    logic [127:0] data;
+    bit         lost;
+
+    begin_segment();
+    wait_position(position);
+    if (clock_stopped)
+      stop_clk();
+    #0.3;
+    assert_rst();
+    #0.05;
+    check_outputs_idle(label);
+
+    // A fetch while the crossing is in reset is dropped, and polls find no response
+    u_ring.fetch_packet(1'b1, 8'(REG_STATUS));
+    u_ring.poll(not_ready, aux, data, lost);
+    if (!lost && !not_ready)
+      fail($sformatf("%s: poll answered ready while rst_n is low", label));
+    check_outputs_idle(label);
+    if (clock_stopped)
+      start_clk();
+    wait_clk(4);
+    release_rst();
+    request_wanted = 0;
+
+    not_armed_request({label, ", not armed after reset"});
+    check_cleared_registers();
+    write_control(1'b1);
+    armed_segment({label, ", segment after reset"}, case_expect);
+  endtask
+
+  task automatic run_reset_core();
+    logic [127:0] first;
+    logic [127:0] second;
+    logic [127:0] data;
+    longint at;
+    longint last_flit;
+    int drops_before;
+    int requests;
+    bit landed;
+
+    startup();
+    load_case("short");
+    u_ring.saturate = 1;
+    core_reset_in_segment("reset in save, clk stopped", position_save(), 1);
+    core_reset_in_segment("reset in test", position_test(), 0);
+    core_reset_in_segment("reset in restore, clk stopped", position_restore(), 1);
+    u_ring.saturate = 0;
+
+    // In the middle of a write: its last flit meets the crossing in reset
+    first = row_value();
+    second = row_value();
+    write_row(200, first);
+    check_row(200);
+    u_ring.drain();
+    at = u_ring.edge_count + 3;
+    u_ring.write_packet(1'b0, 8'd200, second, 4'd0, at);
+    ring_wait_until(at + 3);
+    assert_rst();
+    u_ring.wait_edges(12);
+    release_rst();
+    check_row(200);
+    write_row(200, row_value());
+    write_row(201, row_value());
+    check_row(200);
+    check_row(201);
+    not_armed_request("after the reset in a write");
+
+    // One ring_clk cycle after the last flit of a write
+    first = row_value();
+    write_row(202, first);
+    check_row(202);
+    second = row_value();
+    requests = u_ring.request_count;
+    u_ring.write_packet(1'b0, 8'd202, second);
+    ring_wait_request(requests);
+    last_flit = u_ring.request_edge[u_ring.request_count - 1];
+    ring_wait_until(last_flit + 1);
+    drops_before = u_ring.drops_min;
+    u_ring.allow_drops(1);
+    assert_rst();
+    u_ring.wait_edges(6);
+    release_rst();
+    read_row(202, data);
+    landed = data === second;
+    if (data !== first && data !== second)
+      fail($sformatf("row 202 reads %h after the reset, neither the old nor the new value", data));
+    if (!landed && u_ring.drops_min != drops_before + 1)
+      fail("write in the crossing at rst_n neither performed nor counted in the ring drop count");
+    if (u_ring.drops_min > drops_before + 1)
+      fail("more drops counted than requests in the crossing");
+    shadow_rows[202] = landed ? second : first;
+    $display("write in the crossing at rst_n: %s, ring drop count %0d", landed ? "performed" : "dropped",
+             u_ring.drops_min);
+    write_row(202, row_value());
+    write_row(203, row_value());
+    check_row(202);
+    check_row(203);
+    check_row(200);
+    check_row(201);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_ring: ring_rst_n alone in traffic, in a segment and after a write
+  // --------------------------------------------------------------------------
+
+  task automatic ring_reset_pulse(input int edges);
+    ring_rst_n = 1'b0;
+    u_ring.wait_edges(edges);
+    #(RING_PERIOD_NS / 2.0);
+    ring_rst_n = 1'b1;
+    u_ring.wait_edges(4);
+  endtask
+
+  task automatic run_reset_ring();
+    logic [127:0] first;
+    logic [127:0] second;
+    logic [127:0] data;
+    longint last_flit;
+    longint at;
+    int requests;
+    bit landed;
+
+    startup();
+    load_case("short");
+
+    // In saturated pass-through traffic while a segment runs
+    u_ring.saturate = 1;
+    begin_segment();
+    wait_position(position_save());
+    #0.7;
+    ring_reset_pulse(6);
+    end_segment("segment through a ring reset", case_expect);
+    check_register(REG_XING_DROP, '0);
+    u_ring.saturate = 0;
+
+    // One ring_clk cycle after the last flit of a write
+    first = row_value();
+    second = row_value();
+    write_row(210, first);
+    check_row(210);
+    requests = u_ring.request_count;
+    u_ring.write_packet(1'b0, 8'd210, second);
+    ring_wait_request(requests);
+    last_flit = u_ring.request_edge[u_ring.request_count - 1];
+    ring_wait_until(last_flit + 1);
+    ring_reset_pulse(5);
+    read_row(210, data);
+    landed = data === second;
+    if (data !== first && data !== second)
+      fail($sformatf("row 210 reads %h after the ring reset, neither the old nor the new value", data));
+    read_register(REG_XING_DROP, data);
+    if (int'(landed) + int'(data[15:0]) != 1)
+      fail($sformatf("write in the crossing at ring_rst_n %s, XING_DROP_COUNT %0d", landed ? "performed" : "lost",
+                     data[15:0]));
+    $display("write in the crossing at ring_rst_n: %s, XING_DROP_COUNT %0d", landed ? "performed" : "dropped",
+             data[15:0]);
+    shadow_rows[210] = landed ? second : first;
+
+    // In the middle of a write: the stop loses the rest of the packet
+    u_ring.drain();
+    at = u_ring.edge_count + 3;
+    u_ring.write_packet(1'b0, 8'd210, row_value(), 4'd0, at);
+    ring_wait_until(at + 4);
+    ring_reset_pulse(12);
+    check_row(210);
+
+    // Later writes land exactly once
+    for (int r = 211; r < 216; r++)
+      write_row(r, row_value());
+    write_row(210, row_value());
+    for (int r = 210; r < 216; r++)
+      check_row(r);
+    check_register(REG_REFUSED, '0);
+
+    // A segment after the ring resets
+    armed_segment("segment after the ring resets", case_expect);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // first_access: accesses in the first cycle after each reset
+  // --------------------------------------------------------------------------
+
+  // rst_n released just after ring edge 'release_edge'; the request's last flit comes at edge 'last'
+  task automatic ring_request_after_rst(input bit is_write, input int last, input int row,
+                                        input logic [127:0] value);
+    longint release_edge;
+    longint first_flit;
+    int flits;
+    logic       not_ready;
+    logic [7:0] aux;
+    logic [127:0] data;
+    bit lost;
+    int drops;
+
+    u_ring.drain();
+    flits = is_write ? 10 : 2;
+    release_edge = u_ring.edge_count + 20;
+    first_flit = release_edge + last - flits + 1;
+    assert_rst();
+    if (is_write)
+      u_ring.write_packet(1'b0, 8'(row), value, 4'd0, first_flit);
+    else
+      u_ring.fetch_packet(1'b0, 8'(row), 4'd0, first_flit);
+    ring_wait_until(release_edge);
+    rst_n = 1'b1;
+    drops = u_ring.drops_min;
+    u_ring.drain();
+    if (u_ring.request_edge[u_ring.request_count - 1] != release_edge + last)
+      fail($sformatf("bench: request ended at edge %0d, wanted %0d", u_ring.request_edge[u_ring.request_count - 1],
+                     release_edge + last));
+    wait_clk(6);
+
+    if (is_write) begin
+      if (last >= 2) begin
+        shadow_rows[row] = value;
+        shadow_known[row] = 1;
+      end
+      check_row(row);
+    end else begin
+      u_ring.wait_edges(10);
+      u_ring.poll(not_ready, aux, data, lost);
+      if (lost)
+        fail("poll lost after the rst_n release");
+      else if (last >= 2 && (not_ready || data !== shadow_rows[row]))
+        fail($sformatf("fetch ending at edge %0d after the rst_n release: ready %b data %h, expected %h", last,
+                       !not_ready, data, shadow_rows[row]));
+      else if (last < 2 && !not_ready)
+        fail($sformatf("fetch ending at edge %0d after the rst_n release was answered", last));
+    end
+    if (u_ring.drops_min != drops + (last < 2 ? 1 : 0))
+      fail($sformatf("ring drop count %0d after a request ending at edge %0d, expected %0d", u_ring.drops_min, last,
+                     drops + (last < 2 ? 1 : 0)));
+  endtask
+
+  task automatic run_first_access();
+    longint release_edge;
+    longint clk_release;
+    logic [127:0] value;
+
+    startup();
+    load_case("short");
+
+    // hs_req held through the rst_n release transfers at edge 4
+    assert_rst();
+    request_wanted = 1;
+    wait_clk(4);
+    #(period_ns / 4.0);
+    clk_release = u_monitor.clk_edge;
+    rst_n = 1'b1;
+    wait_clk(8);
+    if (u_monitor.edge_t0 != clk_release + 4)
+      fail($sformatf("request held through the release transferred at edge %0d, expected edge 4",
+                     u_monitor.edge_t0 - clk_release));
+    wait_clk(8);
+    request_wanted = 0;
+    if (u_monitor.report_status !== 4'b1000)
+      fail("request after the release not answered as not armed");
+
+    // Ring writes and fetches ending at edges 1 and 2 after the rst_n release
+    write_row(220, row_value());
+    check_row(220);
+    ring_request_after_rst(1'b1, 1, 220, row_value());
+    ring_request_after_rst(1'b1, 2, 220, row_value());
+    ring_request_after_rst(1'b0, 1, 220, '0);
+    ring_request_after_rst(1'b0, 2, 220, '0);
+
+    // After ring_rst_n: flits at edges 1 and 2 lost, the one at edge 3 is a header
+    u_ring.drain();
+    ring_rst_n = 1'b0;
+    release_edge = u_ring.edge_count + 8;
+    value = row_value();
+    u_ring.push_flit({4'd0, 2'b00, 1'b0, 1'b0, 8'h00}, 0, release_edge + 1);
+    u_ring.push_flit({7'b0, 1'b0, 8'd221});
+    u_ring.reserved_packet(4'd2);
+    u_ring.write_packet(1'b0, 8'd222, value);
+    ring_wait_until(release_edge);
+    ring_rst_n = 1'b1;
+    u_ring.drain();
+    shadow_rows[222] = value;
+    shadow_known[222] = 1;
+    check_row(222);
+
+    u_ring.drain();
+    ring_rst_n = 1'b0;
+    release_edge = u_ring.edge_count + 8;
+    value = row_value();
+    u_ring.write_packet(1'b0, 8'd223, value, 4'd0, release_edge + 3);
+    ring_wait_until(release_edge);
+    ring_rst_n = 1'b1;
+    u_ring.drain();
+    shadow_rows[223] = value;
+    shadow_known[223] = 1;
+    check_row(223);
+
+    write_control(1'b1);
+    armed_segment("segment after the first accesses", case_expect);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // ring_traffic: reads and writes to this stop in saturated traffic
+  // --------------------------------------------------------------------------
+
+  task automatic run_ring_traffic();
+    logic       not_ready;
+    logic [7:0] aux;
+    logic [127:0] data;
+    logic [127:0] old_value;
+    bit lost;
+    int tag;
+    int state;
+
+    startup();
+    load_case("short");
+    u_ring.saturate = 1;
+
+    for (int r = 170; r < 186; r++)
+      write_row(r, row_value());
+    for (int r = 170; r < 186; r++)
+      check_row(r);
+    for (int r = 128; r < 136; r++)
+      check_row(r);
+
+    // Registers: read-only and unused ones ignore writes
+    write_register(REG_STATUS, '1);
+    write_register(REG_ECC_COUNT, '1);
+    write_register(REG_XING_DROP, '1);
+    write_register(8'h05, '1);
+    check_register(REG_STATUS, '0, ~128'hf);
+    check_register(REG_ECC_COUNT, '0);
+    check_register(REG_XING_DROP, '0);
+    check_register(8'h05, '0);
+    write_register(REG_ECC_INJECT, '1);
+    check_register(REG_ECC_INJECT, INJECT_FIELDS);
+    write_register(REG_ECC_INJECT, '0);
+    check_register(REG_ECC_INJECT, '0);
+
+    // Second fetch before the first is polled: the later response is returned
+    u_ring.fetch_packet(1'b0, 8'd171);
+    u_ring.drain();
+    u_ring.wait_edges(6);
+    u_ring.read(1'b0, 8'd172, data, lost);
+    if (data !== shadow_rows[172])
+      fail($sformatf("poll after two fetches returns %h, expected the later row %h", data, shadow_rows[172]));
+
+    // A poll right behind its fetch may be not-ready, and is then forwarded unchanged
+    u_ring.fetch_packet(1'b0, 8'd173);
+    u_ring.poll(not_ready, aux, data, lost);
+    if (!not_ready && data !== shadow_rows[173])
+      fail($sformatf("early poll returned %h, expected %h", data, shadow_rows[173]));
+
+    // Reserved packets to this stop have no effect
+    u_ring.reserved_packet(4'd0);
+    u_ring.reserved_packet(4'd0);
+    check_row(173);
+
+    // A write cut short is dropped and counted
+    old_value = shadow_rows[174];
+    u_ring.drain();
+    u_ring.saturate = 0;
+    u_ring.push_flit({4'd0, 2'b00, 1'b0, 1'b0, 8'h00});
+    u_ring.push_flit({7'b0, 1'b0, 8'd174});
+    u_ring.push_flit(16'h1111);
+    u_ring.push_flit(16'h2222);
+    u_ring.gap_flit();
+    u_ring.fetch_packet(1'b0, 8'd175);
+    u_ring.gap_flit();
+    u_ring.drain();
+    u_ring.idle_junk = 1;
+    u_ring.wait_edges(20);
+    u_ring.idle_junk = 0;
+    u_ring.saturate = 1;
+    check_row(174);
+    if (shadow_rows[174] !== old_value)
+      fail("bench: row 174 changed");
+
+    // Segment with pass-through traffic around it
+    armed_segment("segment in ring traffic", case_expect);
+    for (int r = 170; r < 186; r++)
+      check_row(r);
+    u_ring.saturate = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // mask_fault: unknown chains masked, planted fault found
+  // --------------------------------------------------------------------------
+
+  task automatic run_mask_fault();
+    startup();
+    u_core.unknown = '0;
+    u_core.unknown[3] = 1'b1;
+    u_core.unknown[200] = 1'b1;
+    u_core.unknown[511] = 1'b1;
+    load_case("mask_fault");
+    armed_segment("mask_fault unknown chains", case_expect);
+    read_hex_expect("mask_fault_fault", fault_expect);
+    u_core.fault_on = 1;
+    u_core.fault_chain = 77;
+    u_core.fault_flop = 5;
+    armed_segment("mask_fault planted fault", fault_expect);
+    u_core.fault_on = 0;
+    armed_segment("mask_fault fault removed", case_expect);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // ecc: single and double errors through ECC_INJECT
+  // --------------------------------------------------------------------------
+
+  int ecc_corrected = 0;
+  int ecc_uncorrectable = 0;
+
+  task automatic ecc_segment(input string label, input int row, input int slice, input int bit_a,
+                             input int bit_b, input bit double_error);
+    logic [127:0] value;
+    logic [63:0] words [16];
+    int inverted;
+
+    value = '0;
+    value[0] = 1'b1;
+    value[1] = double_error;
+    value[15:8] = 8'(row);
+    value[19:16] = 4'(slice);
+    value[30:24] = 7'(bit_a);
+    value[38:32] = 7'(bit_b);
+    write_register(REG_ECC_INJECT, value);
+    check_register(REG_ECC_INJECT, value);
+
+    inverted = 0;
+    if (row < case_length) begin
+      if (bit_a <= 71)
+        inverted++;
+      if (double_error && bit_b <= 71)
+        inverted++;
+    end
+
+    words = case_expect;
+    words[0] = 64'(inverted == 1 ? 4'b0100 : inverted == 2 ? 4'b0010 : 4'b0000);
+    begin_segment();
+    if (inverted == 2) begin
+      if (bit_a < 64)
+        u_core.expect_flip(64 * slice + bit_a, case_length - 1 - row);
+      if (bit_b < 64)
+        u_core.expect_flip(64 * slice + bit_b, case_length - 1 - row);
+    end
+    end_segment(label, words);
+
+    if (inverted == 1)
+      ecc_corrected++;
+    if (inverted == 2)
+      ecc_uncorrectable++;
+    check_register(REG_ECC_COUNT, {96'h0, 16'(ecc_uncorrectable), 16'(ecc_corrected)});
+  endtask
+
+  task automatic run_ecc();
+    startup();
+    load_case("ecc");
+    ecc_segment("single error in a data bit", 5, 3, 17, 0, 0);
+    ecc_segment("single error in a check bit", 31, 7, 70, 0, 0);
+    ecc_segment("double error in data bits", 0, 0, 3, 60, 1);
+    ecc_segment("double error in data and check bits", 10, 5, 40, 66, 1);
+    ecc_segment("double with one bit above 71", 20, 2, 9, 120, 1);
+    ecc_segment("error in a row above L", 40, 1, 12, 13, 1);
+    write_register(REG_ECC_INJECT, '0);
+    check_register(REG_ECC_INJECT, '0);
+    armed_segment("no injection", case_expect);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // weights: one-probability of each weight code
+  // --------------------------------------------------------------------------
+
+  task automatic run_weights();
+    real probability [4];
+    real tolerance;
+    real share;
+    probability = '{0.5, 0.25, 0.75, 0.125};
+    startup();
+    load_case("weights");
+    armed_segment("weights", case_expect);
+    for (int code = 0; code < 4; code++) begin
+      if (u_monitor.weight_bits[code] == 0) begin
+        fail($sformatf("no chain with weight code %0d", code));
+        continue;
+      end
+      share = real'(u_monitor.weight_ones[code]) / real'(u_monitor.weight_bits[code]);
+      tolerance = 6.0 * $sqrt(probability[code] * (1.0 - probability[code]) / real'(u_monitor.weight_bits[code]));
+      $display("weight code %0d: %0d of %0d bits one, %f (expected %f, tolerance %f)", code,
+               u_monitor.weight_ones[code], u_monitor.weight_bits[code], share, probability[code], tolerance);
+      if (share < probability[code] - tolerance || share > probability[code] + tolerance)
+        fail($sformatf("weight code %0d gives one-probability %f, expected %f", code, share, probability[code]));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // stalls: slow, always-ready and holding cores
+  // --------------------------------------------------------------------------
+
+  // A request raised and withdrawn while the block is busy is never taken
+  task automatic withdrawn_request(input int cycles);
+    int transfers;
+    transfers = u_monitor.transfers_req;
+    request_wanted = 1;
+    wait_clk(cycles);
+    request_wanted = 0;
+    wait_clk(2);
+    if (u_monitor.transfers_req != transfers)
+      fail("request taken while the block was busy");
+  endtask
+
+  task automatic run_stalls();
+    startup();
+    load_case("short");
+
+    quiesce_delay = 300;
+    done_delay = 300;
+    begin_segment();
+    while (u_monitor.requests == 0 || hs_quiesce_valid !== 1'b1)
+      @(posedge clk);
+    request_wanted = 0;
+    withdrawn_request(40);
+    while (hs_done_valid !== 1'b1)
+      @(posedge clk);
+    withdrawn_request(60);
+    end_segment("long stalls", case_expect);
+
+    quiesce_delay = 16;
+    done_delay = 3;
+    always_ready = 1;
+    armed_segment("always-ready core", case_expect);
+    armed_segment("always-ready core, second segment", case_expect);
+
+    always_ready = 0;
+    hold_two = 1;
+    quiesce_delay = 2;
+    done_delay = 2;
+    armed_segment("core holding valid and ready two cycles", case_expect);
+
+    always_ready = 1;
+    armed_segment("always-ready core holding valid two cycles", case_expect);
+    always_ready = 0;
+    hold_two = 0;
+    quiesce_delay = 16;
+    done_delay = 3;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // short_segment: one pattern and chain length one
+  // --------------------------------------------------------------------------
+
+  task automatic run_short_segment();
+    startup();
+    load_case("one_pattern");
+    armed_segment("one_pattern", case_expect);
+    load_case("length_one");
+    armed_segment("length_one", case_expect);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // config_refusal: ring writes during a segment
+  // --------------------------------------------------------------------------
+
+  task automatic run_config_refusal();
+    logic [127:0] data;
+    logic [127:0] armed_off;
+    int refused;
+
+    startup();
+    load_case("weights");
+    write_row(170, row_value());
+    check_row(170);
+
+    begin_segment();
+    wait_position(4);
+    armed_off = shadow_rows[ROW_CONTROL];
+    armed_off[0] = 1'b0;
+    u_ring.write_packet(1'b0, 8'd0, row_value());
+    u_ring.write_packet(1'b0, 8'd152, row_value());
+    u_ring.write_packet(1'b0, 8'd128, row_value());
+    u_ring.write_packet(1'b0, 8'(ROW_CONTROL), armed_off);
+    u_ring.write_packet(1'b0, 8'd170, row_value());
+    u_ring.write_packet(1'b1, 8'(REG_ECC_INJECT), 128'h1_0300_0001);
+    refused = 6;
+
+    // Fetches are served while the segment runs
+    read_row(152, data);
+    if (data !== shadow_rows[152])
+      fail($sformatf("row 152 reads %h during the segment, expected %h", data, shadow_rows[152]));
+    read_register(REG_STATUS, data);
+    if (data[5:4] !== 2'b11)
+      fail($sformatf("STATUS during the segment %h: running and armed expected", data));
+    read_register(REG_REFUSED, data);
+    if (data !== 128'(refused))
+      fail($sformatf("REFUSED_COUNT %0d during the segment, expected %0d", data, refused));
+
+    end_segment("segment with refused writes", case_expect);
+    check_register(REG_REFUSED, 128'(refused));
+    check_register(REG_ECC_INJECT, '0);
+    for (int r = 0; r < 256; r++)
+      if (case_rows[r][128])
+        check_row(r);
+    check_row(170);
+    armed_segment("segment after the refused writes", case_expect);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // not_armed: requests with nothing armed
+  // --------------------------------------------------------------------------
+
+  task automatic run_not_armed();
+    logic [127:0] data;
+
+    startup();
+    not_armed_request("nothing armed after reset");
+    check_register(REG_STATUS, '0, 128'h30 | 128'hffff_0000);
+
+    load_case("length_one");
+    assert_rst();
+    wait_clk(3);
+    release_rst();
+    not_armed_request("armed copy cleared by rst_n");
+    check_row(ROW_CONTROL);
+
+    write_control(1'b0);
+    not_armed_request("control word written with armed 0");
+
+    write_control(1'b1);
+    armed_segment("armed segment", case_expect);
+    armed_segment("armed segment, stays armed", case_expect);
+
+    write_control(1'b0);
+    not_armed_request("disarmed after two segments");
+    for (int s = 0; s < SLICES; s++) begin
+      read_register(REG_SIGNATURE + s, data);
+      if (data !== {64'h0, case_expect[3 + s]})
+        fail($sformatf("SIGNATURE_%0d changed by a not-armed request: %h", s, data));
+    end
+    check_register(REG_STATUS, {80'h0, 16'd2, 16'h0}, 128'h30 | 128'hffff_0000);
+  endtask
+
+  initial begin
+    #0;
+    case (test_name)
+      "workload":       run_workload();
+      "reset_core":     run_reset_core();
+      "reset_ring":     run_reset_ring();
+      "first_access":   run_first_access();
+      "ring_traffic":   run_ring_traffic();
+      "mask_fault":     run_mask_fault();
+      "ecc":            run_ecc();
+      "weights":        run_weights();
+      "stalls":         run_stalls();
+      "short_segment":  run_short_segment();
+      "config_refusal": run_config_refusal();
+      "not_armed":      run_not_armed();
+      default:          fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
