@@ -158,8 +158,10 @@ module lbist_atspeed_seq #(
       case (phase)
         PHASE_SHIFT: begin
           shift_count <= shift_count - 8'd1;
-          if (shift_count == 8'd0) begin
-            phase <= restore_window ? PHASE_DONE : PHASE_DEAD;
+          if (shift_count == 8'd0 && restore_window) begin
+            phase <= PHASE_DONE;
+          end else if (shift_count == 8'd0) begin
+            phase <= PHASE_DEAD;
           end
         end
 

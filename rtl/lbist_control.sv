@@ -103,7 +103,7 @@ module lbist_control #(
     if (rst) begin
       state <= STATE_IDLE;
     end else begin
-      case (state)
+      unique case (state)
         STATE_IDLE: begin
           if (request_transfer) begin
             state <= STATE_START;
@@ -111,7 +111,11 @@ module lbist_control #(
         end
 
         STATE_START: begin
-          state <= armed ? STATE_CONFIG : STATE_REPORT;
+          if (armed) begin
+            state <= STATE_CONFIG;
+          end else begin
+            state <= STATE_REPORT;
+          end
         end
 
         STATE_CONFIG: begin
@@ -142,10 +146,6 @@ module lbist_control #(
           if (done_transfer) begin
             state <= STATE_IDLE;
           end
-        end
-
-        default: begin
-          state <= STATE_IDLE;
         end
       endcase
     end
@@ -389,6 +389,11 @@ module lbist_control #(
       read_delay <= '0;
     end else begin
       read_delay <= {read_delay[1:0], seg_rd_en};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
       assert (seg_rd_valid == read_delay[2]);
     end
   end
