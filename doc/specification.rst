@@ -360,7 +360,7 @@ Macro          Position
 ``u_config``   west end, beside the ring stop
 ``u_store_0``  above slices 0 and 1
 ``u_store_1``  above slices 2 and 3
-``u_check``    just east of the centre line
+``u_check``    centre
 ``u_store_2``  above slices 4 and 5
 ``u_store_3``  above slices 6 and 7
 =============  =====================================================
@@ -369,10 +369,10 @@ Each macro has a pin channel of at least 10 um on its west edge, which holds
 its write and read registers and the hold buffers on its inputs. The 50 ps
 hold of the macro view (estimate) costs about five hold buffers on each
 input, and the six macros have 5 x 138 + 74 = 764 inputs, so about 3,800
-hold buffers are planned in the channels. The check SRAM is set just east of
-the centre line so that ``clk`` and ``rst_n`` at the north centre enter
-between macros. The six macros with their channels take 6 x 26.72 = 160 um
-of the 234 um width.
+hold buffers are planned in the channels. Each macro with its channel and
+halos takes 16.72 + 10 + 2 x 2 = 30.72 um, so the six take 184 um of the
+234 um width. Where two footprints would overlap, the floorplan script
+places them side by side, centred on their wanted positions.
 
 The south band holds one column per slice, 29.2 um wide and aligned under
 that slice's pins, with its chain I/O registers, phase shifter and weights,
@@ -391,20 +391,27 @@ before S is lowered below 8.
 Each interface has one edge, as listed below.
 
 ============================================  ==================================  =======
-Ports                                         Edge                                Layers
+Ports                                         Edge                                Layer
 ============================================  ==================================  =======
-``chain_so``, ``chain_si``                    south, interleaved by chain index,  M3, M5
-                                              chain 0 at the west end
-``chain_se``, ``cg_en``                       south, centre                       M3, M5
-``clk``, ``rst_n``                            north, centre                       M5
-``hs_*``, ``scan_*``                          north                               M5
-``ring_clk``, ``ring_rst_n``, ``ring_in_*``   west                                M4
-``ring_out_*``                                east                                M4
+``chain_so``                                  south, interleaved by chain index   M3
+                                              with ``chain_si``, chain 0 at the
+                                              west end
+``chain_si``                                  south, as above                     M5
+``chain_se``, ``cg_en``                       south, centre                       M5
+``clk``, ``rst_n``, ``hs_*``                  north, free span nearest the        M5
+                                              centre
+``scan_mode``, ``scan_en``                    as above                            M5
+``scan_in``, ``scan_out``                     north, other free spans,            M5
+                                              ``ring_clk`` chains at the west
+``ring_clk``, ``ring_rst_n``, ``ring_in_*``   west, mid height                    M4
+``ring_out_*``                                east, mid height                    M4
 ============================================  ==================================  =======
 
-The south edge carries 1,028 pins, one every 0.23 um, or one every 0.46 um
-on each of M3 and M5 against track pitches of 0.036 and 0.048 um. North
-pins may stand above a macro, since the macros obstruct only M1 to M4.
+The south edge carries 1,028 pins. Within each 29.24 um slice column, less
+1 um at each end, the 128 chain pins stand 0.213 um apart, that is 0.426 um
+on each of M3 and M5 against track pitches of 0.036 and 0.048 um. On the
+north edge the pins stand only in the free spans between the macros' halos,
+0.4 um apart.
 
 6.4 Routing layers
 ------------------
@@ -415,8 +422,9 @@ places vertical M7 routing blockages 3.2 um wide every 9.6 um over the full
 height, and they are left open in the LEF abstract. A blockage covers 50 of
 every 150 tracks at the 0.064 um pitch. At a width of 234 um, M7 has 3,656
 tracks, so a third is 1,219 tracks and 25 channels are needed (24 give only
-1,200). The script counts the channels again at the final die width. The
-512-bit buses use M3, M5 and the remaining M7 tracks.
+1,200). The 25 channels span 24 x 9.6 + 3.2 = 233.6 um, so at this width the
+first one must start within 0.3 um of the west core edge. The 512-bit buses
+use M3, M5 and the remaining M7 tracks.
 
 6.5 Power grid
 --------------
