@@ -32,18 +32,23 @@ specification, section 3.2, gives.
 
 Each interface has one edge. The pins are listed below.
 
-============================================  ==============  =======  ==============================
-Ports                                         Edge            Layer    Order
-============================================  ==============  =======  ==============================
-``chain_so``, ``chain_si``                    south           M3, M5   interleaved by chain index,
-                                                                       chain 0 at the west end
-``chain_se``, ``cg_en``                       south, centre   M3, M5
-``clk``, ``rst_n``                            north, centre   M5
-``hs_*``, ``scan_*``                          north           M5
-``ring_clk``, ``ring_rst_n``, ``ring_in_*``   west            M4
-``ring_out_*``                                east            M4
-``VDD``, ``VSS``                              over the block  M9       straps of the top mesh
-============================================  ==============  =======  ==============================
+============================================  ======================  =======  ==============================
+Ports                                         Edge                    Layer    Order
+============================================  ======================  =======  ==============================
+``chain_so``                                  south                   M3       interleaved by chain index
+                                                                               with ``chain_si``, chain 0 at
+                                                                               the west end
+``chain_si``                                  south                   M5       as above
+``chain_se``, ``cg_en``                       south, centre           M5
+``clk``, ``rst_n``, ``hs_*``                  north, near the centre  M5       in the free span between
+                                                                               macros nearest the centre
+``scan_mode``, ``scan_en``                    north, near the centre  M5       as above
+``scan_in``, ``scan_out``                     north                   M5       ``ring_clk`` chains at the
+                                                                               west, then the ``clk`` chains
+``ring_clk``, ``ring_rst_n``, ``ring_in_*``   west, mid height        M4
+``ring_out_*``                                east, mid height        M4
+``VDD``, ``VSS``                              over the block          M9       straps of the top mesh
+============================================  ======================  =======  ==============================
 
 3 Clocks
 ========
@@ -71,11 +76,15 @@ Event                     What the chip must do
                           was running is abandoned without a report, and the
                           core's chains then hold test data, not the core's state.
                           After the release no segment is armed, so software must
-                          write the control word again.
-``ring_rst_n`` alone      Nothing at the core. A running segment goes on. Flits
-                          that reach the stop while it is in reset, and in the
-                          first two ``ring_clk`` edges after release, are lost,
-                          and software must send them again.
+                          write the control word again. Ring requests in flight
+                          are counted in the ring drop count and may or may not
+                          have been performed, so software reads those rows back.
+``ring_rst_n`` alone      Reset the ring master with the ring, so that it restarts
+                          at a packet boundary. Nothing happens at the core, and a
+                          running segment goes on. Flits that reach the stop while
+                          it is in reset, and in the first two ``ring_clk`` edges
+                          after release, are lost, and software must send them
+                          again.
 Both                      Reset the core too, as for ``rst_n`` alone.
 ========================  ========================================================
 
