@@ -31,17 +31,48 @@
   ],
   "bench": {
     "top": "tb_sisteron_lbist",
-    "files": ["tb/tb_sisteron_lbist.sv"],
+    "files": [
+      "tb/tb_core_model.sv",
+      "tb/tb_ring_master.sv",
+      "tb/tb_segment_monitor.sv",
+      "tb/tb_sisteron_lbist.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=first_access",
+      "+test=ring_traffic",
+      "+test=mask_fault",
+      "+test=ecc",
+      "+test=weights",
+      "+test=stalls",
+      "+test=short_segment",
+      "+test=config_refusal",
+      "+test=not_armed"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/lbist_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/flow.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

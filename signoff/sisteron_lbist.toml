@@ -49,13 +49,23 @@ reason = "each reset asserts asynchronously and is released through lbist_reset_
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_cdc.*toggle*"]
-reason = "request and release toggles of the ring crossing, each through an lbist_sync of two stages"
+from   = ["u_ring_cdc.write_gray", "u_ring_cdc.read_gray", "u_ring_cdc.resp_gray"]
+reason = "Gray-coded queue and response pointers, each bit through a two-stage lbist_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_xing_ring_reset.release_sync"]
+reason = "the running state of the ring half of the crossing, through a two-stage lbist_sync into clk"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring_cdc.*data*"]
-reason = "request and response data held stable until the synchronised toggle of the same domain enables capture"
+from   = ["u_ring_cdc.entry_*"]
+reason = "queue entries are written only at a push and held until the clk side releases them, and their load follows from the synchronised write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_port.rsp_data"]
+reason = "the fetch response is held on the clk side, and the ring side captures it when the synchronised response pointer moves"
 
 # ----------------------------------------------------------------------------
 # Scan inserted after synthesis
