@@ -57,7 +57,6 @@ module lbist_config #(
   localparam logic [7:0] REG_REFUSED      = 8'h03;
   localparam logic [7:0] REG_XING_DROP    = 8'h04;
   localparam logic [7:0] REG_SIGNATURE    = 8'h08;
-  localparam int         STATUS_SLICES    = NUM_SLICES < 8 ? NUM_SLICES : 8;
   localparam int         COUNT_WIDTH      = $clog2(NUM_SLICES + 1);
 
   // ==========================================================================
@@ -299,7 +298,7 @@ module lbist_config #(
   // ==========================================================================
 
   logic [15:0] completed_count;
-  logic [7:0]  failed_field;
+  logic [15:0] failed_field;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -310,8 +309,8 @@ module lbist_config #(
   end
 
   always_comb begin
-    failed_field = 8'd0;
-    failed_field[STATUS_SLICES-1:0] = fail_slices[STATUS_SLICES-1:0];
+    failed_field = 16'd0;
+    failed_field[NUM_SLICES-1:0] = fail_slices;
   end
 
   // ==========================================================================
@@ -329,8 +328,8 @@ module lbist_config #(
         register_value[3:0]   = last_status;
         register_value[4]     = seg_running;
         register_value[5]     = ctl_armed;
-        register_value[15:8]  = failed_field;
         register_value[31:16] = completed_count;
+        register_value[47:32] = failed_field;
       end
       REG_ECC_INJECT: begin
         register_value[0]     = inj_enable;
