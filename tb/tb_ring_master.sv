@@ -83,6 +83,7 @@ module tb_ring_master (
   int          in_tag = 0;
 
   bit          saturate = 0;
+  bit          restart_gap = 0;
   bit          idle_junk = 0;
   logic [31:0] random_state = 32'h2545_f491;
   int          background_packets = 0;
@@ -142,7 +143,6 @@ module tb_ring_master (
   bit     rst_fell = 0;
   int     ring_high = 0;
   int     rst_high = 0;
-  bit     first_sample_after_fall = 0;
 
   // Expected ring_out for the next two sample edges
   int          expect_kind [2] = '{OUT_EMPTY, OUT_EMPTY};
@@ -194,8 +194,8 @@ module tb_ring_master (
   always @(negedge ring_rst_n) begin
     ring_fell = 1;
     #0.001;
-    if (ring_out_valid !== 1'b0)
-      fail("ring_out_valid not 0 at once when ring_rst_n falls");
+    if (ring_out_valid !== 1'b0 || ring_out_data !== 16'h0)
+      fail($sformatf("ring_out %b/%h not empty at once when ring_rst_n falls", ring_out_valid, ring_out_data));
   end
 
   always @(negedge rst_n)
@@ -262,7 +262,7 @@ module tb_ring_master (
         out_tag = tag;
         must_wait = response_none;
         must_ready = !response_none && fetch_bound_holds && clk_running && !segment_running &&
-                     (edge_count > last_fetch_edge + FETCH_EDGES);
+                     (edge_count >= last_fetch_edge + FETCH_EDGES);
         if (tag == 0)
           fail("poll to this stop without a tag in the bench");
       end else begin
@@ -280,6 +280,10 @@ module tb_ring_master (
         out_index = parse_position - 1;
       end
     end
+
+    // A poll of the bench taken inside another packet is never answered
+    if (parse_position != 0 && tag != 0)
+      mark_lost(tag);
 
     parse_flits[parse_position] = data;
     parse_position++;
@@ -311,7 +315,7 @@ module tb_ring_master (
         if (ring_out_valid !== 1'b0)
           fail($sformatf("ring_out_valid %b where an empty cycle is expected (data %h)",
                          ring_out_valid, ring_out_data));
-        else if (ring_out_data !== 16'h0 && !first_sample_after_fall)
+        else if (ring_out_data !== 16'h0)
           fail($sformatf("ring_out_data %h while ring_out_valid is 0", ring_out_data));
       end
       OUT_EXACT: begin
@@ -330,7 +334,7 @@ module tb_ring_master (
           if (ring_out_data[8] === 1'b0 && must_wait)
             fail("poll answered ready while the response buffer holds no response");
           if (ring_out_data[8] === 1'b1 && must_ready)
-            fail($sformatf("poll answered not-ready more than %0d edges after its fetch", FETCH_EDGES));
+            fail($sformatf("poll answered not-ready %0d or more edges after its fetch", FETCH_EDGES));
           if (int'(ring_out_data[7:0]) < drops_min || int'(ring_out_data[7:0]) > drops_max)
             fail($sformatf("ring drop count %0d in aux, expected %0d to %0d",
                            ring_out_data[7:0], drops_min, drops_max));
@@ -411,8 +415,6 @@ module tb_ring_master (
     if (segment_running || !clk_running)
       fetch_bound_holds = 0;
 
-    // The port data register is cleared by the first edge in reset
-    first_sample_after_fall = ring_fell;
     check_output(expect_kind[1], expect_data[1], expect_tag[1], expect_index[1],
                  expect_must_ready[1], expect_must_wait[1]);
 
@@ -463,10 +465,23 @@ module tb_ring_master (
     expect_must_ready[0] = must_ready;
     expect_must_wait[0] = must_wait;
 
+    // After a ring reset the stop takes the flit of edge 3 as a header, so
+    // pass-through traffic restarts there with a whole packet.
+    if (ring_rst_n && ring_high == 1) begin
+      for (int k = tx_flit.size() - 1; k >= 0; k--)
+        if (!tx_own[k]) begin
+          tx_flit.delete(k);
+          tx_tag.delete(k);
+          tx_at.delete(k);
+          tx_own.delete(k);
+        end
+      restart_gap = tx_flit.size() == 0;
+    end
+
     // Drive the flit sampled at the next edge
-    if (tx_flit.size() == 0 && saturate)
+    if (!restart_gap && tx_flit.size() == 0 && saturate)
       push_background();
-    if (tx_flit.size() != 0 && tx_at[0] <= edge_count + 1) begin
+    if (!restart_gap && tx_flit.size() != 0 && tx_at[0] <= edge_count + 1) begin
       ring_in_valid <= tx_flit[0][16];
       ring_in_data <= tx_flit[0][15:0];
       in_tag <= tx_tag[0];
@@ -483,6 +498,7 @@ module tb_ring_master (
       ring_in_data <= idle_junk ? next_random()[15:0] : 16'h0;
       in_tag <= 0;
     end
+    restart_gap = 0;
   end
 
   // --------------------------------------------------------------------------
@@ -575,24 +591,52 @@ module tb_ring_master (
     data = answer_data[tag];
   endtask
 
-  // Fetch, then poll until served and ready
+  // Fetch, then poll until served and ready. One process performs every read,
+  // so that the read sequence is compiled once and not at each call.
+  bit           read_wanted = 0;
+  bit           read_finished = 0;
+  bit           read_space = 1'b0;
+  logic [7:0]   read_index = 8'h0;
+  logic [127:0] read_result = '0;
+  bit           read_ok = 0;
+
+  initial
+    forever begin
+      logic       not_ready;
+      logic [7:0] aux;
+      bit         lost;
+      @(posedge ring_clk);
+      if (read_wanted && !read_finished) begin
+        read_ok = 0;
+        read_result = '0;
+        fetch_packet(read_space, read_index);
+        drain();
+        wait_edges(FETCH_EDGES + 1);
+        for (int attempt = 0; attempt < POLL_LIMIT && !read_ok; attempt++) begin
+          poll(not_ready, aux, read_result, lost);
+          if (!lost && !not_ready)
+            read_ok = 1;
+          else
+            wait_edges(1 + attempt % 4);
+        end
+        if (!read_ok)
+          fail($sformatf("read of space %0d index %0d not ready after %0d polls", read_space, read_index,
+                         POLL_LIMIT));
+        read_finished = 1;
+      end
+    end
+
   task automatic read(input bit space, input logic [7:0] index, output logic [127:0] data,
                       output bit ok);
-    logic       not_ready;
-    logic [7:0] aux;
-    bit         lost;
-    ok = 0;
-    data = '0;
-    fetch_packet(space, index);
-    for (int attempt = 0; attempt < POLL_LIMIT; attempt++) begin
-      poll(not_ready, aux, data, lost);
-      if (!lost && !not_ready) begin
-        ok = 1;
-        return;
-      end
-      wait_edges(1 + attempt % 4);
-    end
-    fail($sformatf("read of space %0d index %0d not ready after %0d polls", space, index, POLL_LIMIT));
+    read_space = space;
+    read_index = index;
+    read_finished = 0;
+    read_wanted = 1;
+    while (!read_finished)
+      @(posedge ring_clk);
+    read_wanted = 0;
+    data = read_result;
+    ok = read_ok;
   endtask
 
   task automatic last_request(output int position);

@@ -340,6 +340,16 @@ module tb_segment_monitor #(
     predicted_status = {1'b0, predicted_corrected != 0, predicted_uncorrectable != 0, |predicted_failing};
   endtask
 
+  task automatic complete_report();
+    edge_d = clk_edge;
+    dones++;
+    reports++;
+    if (armed_at_t0)
+      armed_reports++;
+    segment_on <= 1'b0;
+    state = IDLE;
+  endtask
+
   always @(posedge clk) begin
     bit     in_reset;
     bit     xfer_req;
@@ -393,11 +403,8 @@ module tb_segment_monitor #(
         if (state != CONFIGURE && state != QUIESCE)
           fail("hs_quiesce transfer outside the quiesce request");
       end
-      if (xfer_done) begin
+      if (xfer_done)
         transfers_done++;
-        if (state != REPORT)
-          fail("hs_done transfer with no report pending");
-      end
 
       case (state)
         IDLE: begin
@@ -440,6 +447,8 @@ module tb_segment_monitor #(
             report_status = hs_done_status;
             predicted_status = STATUS_NOT_ARMED;
             state = REPORT;
+            if (xfer_done)
+              complete_report();
           end
         end
 
@@ -485,6 +494,8 @@ module tb_segment_monitor #(
               if (hs_done_status !== predicted_status)
                 fail($sformatf("hs_done_status %b, predicted %b", hs_done_status, predicted_status));
               state = REPORT;
+              if (xfer_done)
+                complete_report();
             end else if (clk_edge - 1 >= last_shift_edge + REPORT_EDGES) begin
               fail($sformatf("hs_done_valid not high %0d edges after the last shift edge", REPORT_EDGES));
               state = REPORT;
@@ -502,19 +513,15 @@ module tb_segment_monitor #(
             fail("hs_done_valid dropped before its transfer");
           if (hs_done_status !== report_status)
             fail($sformatf("hs_done_status changed from %b to %b while valid", report_status, hs_done_status));
-          if (xfer_done) begin
-            edge_d = clk_edge;
-            dones++;
-            reports++;
-            if (armed_at_t0)
-              armed_reports++;
-            segment_on <= 1'b0;
-            state = IDLE;
-          end
+          if (xfer_done)
+            complete_report();
         end
 
         default: ;
       endcase
+
+      if (xfer_done && edge_d != clk_edge)
+        fail("hs_done transfer with no report pending");
     end
 
     // Position in the schedule of the value after this edge, for the runs

@@ -480,6 +480,7 @@ module tb_sisteron_lbist;
   endtask
 
   int segment_transfers [3];
+  int segment_reports = 0;
 
   // Armed segment of the loaded case: request, then report checked against the model
   task automatic begin_segment();
@@ -491,51 +492,73 @@ module tb_sisteron_lbist;
     request_wanted = 1;
   endtask
 
-  int segment_reports = 0;
+  // The report checks run in one process, so that they are compiled once
+  string       check_label = "";
+  logic [63:0] check_words [16];
+  int          check_limit = 40000;
+  bit          check_wanted = 0;
+  bit          check_finished = 0;
 
   task automatic end_segment(input string label, input logic [63:0] words [16], input int limit = 40000);
-    logic [127:0] data;
-    int bound;
-
-    bound = 0;
-    while (u_monitor.reports == segment_reports && bound < limit) begin
+    check_label = label;
+    check_words = words;
+    check_limit = limit;
+    check_finished = 0;
+    check_wanted = 1;
+    while (!check_finished)
       @(posedge clk);
-      bound++;
-    end
-    request_wanted = 0;
-    if (u_monitor.reports == segment_reports) begin
-      fail($sformatf("%s: no report within %0d edges of the request", label, limit));
-      finish_run();
-    end
-    wait_clk(2);
-
-    if (u_monitor.transfers_req != segment_transfers[0] + 1 ||
-        u_monitor.transfers_quiesce != segment_transfers[1] + 1 ||
-        u_monitor.transfers_done != segment_transfers[2] + 1)
-      fail($sformatf("%s: transfers req %0d quiesce %0d done %0d in one segment", label,
-                     u_monitor.transfers_req - segment_transfers[0],
-                     u_monitor.transfers_quiesce - segment_transfers[1],
-                     u_monitor.transfers_done - segment_transfers[2]));
-    if (u_monitor.report_status !== words[0][3:0])
-      fail($sformatf("%s: status %b, model %b", label, u_monitor.report_status, words[0][3:0]));
-    if (u_monitor.predicted_failing !== words[1][SLICES-1:0])
-      fail($sformatf("%s: failing slices %b, model %b", label, u_monitor.predicted_failing, words[1][SLICES-1:0]));
-    for (int s = 0; s < SLICES; s++) begin
-      if (u_monitor.signature[s] !== words[3 + s])
-        fail($sformatf("%s: bench MISR of slice %0d %h, model %h", label, s, u_monitor.signature[s], words[3 + s]));
-      read_register(REG_SIGNATURE + s, data);
-      if (data !== {64'h0, words[3 + s]})
-        fail($sformatf("%s: SIGNATURE_%0d reads %h, model %h", label, s, data, words[3 + s]));
-    end
-    check_restored(label);
-
-    completed_segments++;
-    last_status = u_monitor.report_status;
-    last_failing = u_monitor.predicted_failing;
-    check_status_register();
-    $display("%s: status %b, %0d cycles from T0 to hs_done_valid", label, u_monitor.report_status,
-             u_monitor.segment_cycles);
+    check_wanted = 0;
   endtask
+
+  initial
+    forever begin
+      logic [127:0] data;
+      int bound;
+      @(posedge clk);
+      if (check_wanted && !check_finished) begin
+        bound = 0;
+        while (u_monitor.reports == segment_reports && bound < check_limit) begin
+          @(posedge clk);
+          bound++;
+        end
+        request_wanted = 0;
+        if (u_monitor.reports == segment_reports) begin
+          fail($sformatf("%s: no report within %0d edges of the request", check_label, check_limit));
+          finish_run();
+        end
+        wait_clk(2);
+
+        if (u_monitor.transfers_req != segment_transfers[0] + 1 ||
+            u_monitor.transfers_quiesce != segment_transfers[1] + 1 ||
+            u_monitor.transfers_done != segment_transfers[2] + 1)
+          fail($sformatf("%s: transfers req %0d quiesce %0d done %0d in one segment", check_label,
+                         u_monitor.transfers_req - segment_transfers[0],
+                         u_monitor.transfers_quiesce - segment_transfers[1],
+                         u_monitor.transfers_done - segment_transfers[2]));
+        if (u_monitor.report_status !== check_words[0][3:0])
+          fail($sformatf("%s: status %b, model %b", check_label, u_monitor.report_status, check_words[0][3:0]));
+        if (u_monitor.predicted_failing !== check_words[1][SLICES-1:0])
+          fail($sformatf("%s: failing slices %b, model %b", check_label, u_monitor.predicted_failing,
+                         check_words[1][SLICES-1:0]));
+        for (int s = 0; s < SLICES; s++) begin
+          if (u_monitor.signature[s] !== check_words[3 + s])
+            fail($sformatf("%s: bench MISR of slice %0d %h, model %h", check_label, s, u_monitor.signature[s],
+                           check_words[3 + s]));
+          read_register(REG_SIGNATURE + s, data);
+          if (data !== {64'h0, check_words[3 + s]})
+            fail($sformatf("%s: SIGNATURE_%0d reads %h, model %h", check_label, s, data, check_words[3 + s]));
+        end
+        check_restored(check_label);
+
+        completed_segments++;
+        last_status = u_monitor.report_status;
+        last_failing = u_monitor.predicted_failing;
+        check_status_register();
+        $display("%s: status %b, %0d cycles from T0 to hs_done_valid", check_label, u_monitor.report_status,
+                 u_monitor.segment_cycles);
+        check_finished = 1;
+      end
+    end
 
   task automatic armed_segment(input string label, input logic [63:0] words [16]);
     begin_segment();
@@ -582,11 +605,14 @@ module tb_sisteron_lbist;
       fail($sformatf("%s: status %b, expected not armed", label, u_monitor.report_status));
     if (u_monitor.transfers_quiesce != quiesces)
       fail($sformatf("%s: quiesce transfer on a not-armed request", label));
+    last_status = 4'b1000;
+    last_failing = '0;
+    check_status_register();
   endtask
 
   // Registers after a reset of the clk domain
   task automatic check_cleared_registers();
-    check_register(REG_STATUS, '0, ~128'hf);
+    check_status_register();
     check_register(REG_ECC_INJECT, '0);
     check_register(REG_ECC_COUNT, '0);
     check_register(REG_REFUSED, '0);
@@ -836,8 +862,9 @@ module tb_sisteron_lbist;
     landed = data === second;
     if (data !== first && data !== second)
       fail($sformatf("row 210 reads %h after the ring reset, neither the old nor the new value", data));
+    // Counted only if the clk side had seen it and not performed it
     read_register(REG_XING_DROP, data);
-    if (int'(landed) + int'(data[15:0]) != 1)
+    if (int'(landed) + int'(data[15:0]) > 1)
       fail($sformatf("write in the crossing at ring_rst_n %s, XING_DROP_COUNT %0d", landed ? "performed" : "lost",
                      data[15:0]));
     $display("write in the crossing at ring_rst_n: %s, XING_DROP_COUNT %0d", landed ? "performed" : "dropped",
@@ -1013,7 +1040,7 @@ module tb_sisteron_lbist;
     write_register(REG_ECC_COUNT, '1);
     write_register(REG_XING_DROP, '1);
     write_register(8'h05, '1);
-    check_register(REG_STATUS, '0, ~128'hf);
+    check_status_register();
     check_register(REG_ECC_COUNT, '0);
     check_register(REG_XING_DROP, '0);
     check_register(8'h05, '0);
@@ -1297,8 +1324,8 @@ module tb_sisteron_lbist;
     logic [127:0] data;
 
     startup();
+    check_status_register();
     not_armed_request("nothing armed after reset");
-    check_register(REG_STATUS, '0, 128'h30 | 128'hffff_0000);
 
     load_case("length_one");
     assert_rst();
@@ -1321,27 +1348,30 @@ module tb_sisteron_lbist;
       if (data !== {64'h0, case_expect[3 + s]})
         fail($sformatf("SIGNATURE_%0d changed by a not-armed request: %h", s, data));
     end
-    check_register(REG_STATUS, {80'h0, 16'd2, 16'h0}, 128'h30 | 128'hffff_0000);
+    check_status_register();
   endtask
 
+  // One process per run keeps each compiled coroutine small
   initial begin
     #0;
-    case (test_name)
-      "workload":       run_workload();
-      "reset_core":     run_reset_core();
-      "reset_ring":     run_reset_ring();
-      "first_access":   run_first_access();
-      "ring_traffic":   run_ring_traffic();
-      "mask_fault":     run_mask_fault();
-      "ecc":            run_ecc();
-      "weights":        run_weights();
-      "stalls":         run_stalls();
-      "short_segment":  run_short_segment();
-      "config_refusal": run_config_refusal();
-      "not_armed":      run_not_armed();
-      default:          fail($sformatf("unknown run %s", test_name));
-    endcase
-    finish_run();
+    if (!(test_name inside {"workload", "reset_core", "reset_ring", "first_access", "ring_traffic", "mask_fault",
+                            "ecc", "weights", "stalls", "short_segment", "config_refusal", "not_armed"})) begin
+      fail($sformatf("unknown run %s", test_name));
+      finish_run();
+    end
   end
+
+  initial begin #0; if (test_name == "workload")       begin run_workload();       finish_run(); end end
+  initial begin #0; if (test_name == "reset_core")     begin run_reset_core();     finish_run(); end end
+  initial begin #0; if (test_name == "reset_ring")     begin run_reset_ring();     finish_run(); end end
+  initial begin #0; if (test_name == "first_access")   begin run_first_access();   finish_run(); end end
+  initial begin #0; if (test_name == "ring_traffic")   begin run_ring_traffic();   finish_run(); end end
+  initial begin #0; if (test_name == "mask_fault")     begin run_mask_fault();     finish_run(); end end
+  initial begin #0; if (test_name == "ecc")            begin run_ecc();            finish_run(); end end
+  initial begin #0; if (test_name == "weights")        begin run_weights();        finish_run(); end end
+  initial begin #0; if (test_name == "stalls")         begin run_stalls();         finish_run(); end end
+  initial begin #0; if (test_name == "short_segment")  begin run_short_segment();  finish_run(); end end
+  initial begin #0; if (test_name == "config_refusal") begin run_config_refusal(); finish_run(); end end
+  initial begin #0; if (test_name == "not_armed")      begin run_not_armed();      finish_run(); end end
 
 endmodule
