@@ -66,7 +66,8 @@ set_input_delay  {*}$on_ring -min 0            $ring_in
 set_output_delay {*}$on_ring -max $ring_budget $ring_out
 set_output_delay {*}$on_ring -min 0            $ring_out
 
-# Block scan, half the period of each chain's clock
+# Block scan, half the period of each chain's clock. The ring_clk flops (about
+# 600) fill the last two chains of 400 at most.
 set ring_chains   {30 31}
 set clk_scan_in   {}
 set clk_scan_out  {}
@@ -110,9 +111,9 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 set crossing_bound [expr {min($clk_period, $ring_clk_period)}]
 
 # clk and ring_clk are asynchronous. Every path between them ends in an
-# lbist_sync first stage, or carries request or response data that is held
-# until a synchronised toggle qualifies it. One period of the faster clock
-# bounds them, which keeps the data ahead of its qualifier.
+# lbist_sync first stage, or carries queue entries or response data that are
+# held until a synchronised Gray pointer qualifies them. One period of the
+# faster clock bounds them, which keeps the data ahead of its qualifier.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk]      -to [get_clocks ring_clk]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ring_clk] -to [get_clocks clk]
 # Hold is not checked between asynchronous clocks
