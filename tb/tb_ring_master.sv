@@ -27,7 +27,7 @@ module tb_ring_master (
 
   localparam int POLL_LIMIT    = 400;
   localparam int ANSWER_LIMIT  = 4000;
-  localparam int FETCH_EDGES   = 8;
+  localparam longint FETCH_EDGES = 8;
 
   // Expected ring_out entry kinds
   localparam int OUT_EMPTY     = 0;
@@ -335,11 +335,11 @@ module tb_ring_master (
             fail("poll answered ready while the response buffer holds no response");
           if (ring_out_data[8] === 1'b1 && must_ready)
             fail($sformatf("poll answered not-ready %0d or more edges after its fetch", FETCH_EDGES));
-          if (int'(ring_out_data[7:0]) < drops_min || int'(ring_out_data[7:0]) > drops_max)
+          if (32'(ring_out_data[7:0]) < drops_min || 32'(ring_out_data[7:0]) > drops_max)
             fail($sformatf("ring drop count %0d in aux, expected %0d to %0d",
                            ring_out_data[7:0], drops_min, drops_max));
-          drops_min = ring_out_data[7:0];
-          drops_max = ring_out_data[7:0];
+          drops_min = 32'(ring_out_data[7:0]);
+          drops_max = 32'(ring_out_data[7:0]);
           if (tag != 0) begin
             answer_not_ready[tag] = ring_out_data[8];
             answer_aux[tag] = ring_out_data[7:0];

@@ -29,9 +29,8 @@ module tb_segment_monitor #(
   localparam int CHAINS = 64 * SLICES;
   localparam int OUTPUTS = 3 * CHAINS;
 
-  localparam int CONFIG_EDGES = 32;
-  localparam int REPORT_EDGES = 16;
-  localparam int RESTORE_SPACING = 9;
+  localparam longint CONFIG_EDGES = 32;
+  localparam longint REPORT_EDGES = 16;
 
   localparam logic [3:0] STATUS_SIGNATURE_FAIL = 4'b0001;
   localparam logic [3:0] STATUS_UNCORRECTABLE  = 4'b0010;
@@ -103,7 +102,7 @@ module tb_segment_monitor #(
   int                 inject_bit_b = 0;
 
   // Schedule from the quiesce transfer: port values after edge Q + k
-  int                 schedule_length = 0;
+  longint             schedule_length = 0;
   logic [3:0]         schedule_ports [];
   int                 schedule_window [];
   int                 schedule_shift [];
@@ -141,12 +140,12 @@ module tb_segment_monitor #(
     if (inject[0] && inject_row < length && inject_slice < SLICES)
       inject_bits = int'(inject_bit_a <= 71) + int'(inject_bit_b <= 71);
 
-    schedule_length = 1 + length + patterns * (length + 3) + gap;
+    schedule_length = longint'(1 + length + patterns * (length + 3) + gap);
     schedule_ports  = new[schedule_length];
     schedule_window = new[schedule_length];
     schedule_shift  = new[schedule_length];
     begin
-      int k;
+      longint k;
       k = 0;
       schedule_ports[k] = 4'b0000;
       schedule_window[k] = -1;
@@ -323,7 +322,8 @@ module tb_segment_monitor #(
                      hs_req_ready, hs_quiesce_valid, hs_done_valid, chain_se, cg_en));
   end
 
-  task automatic expect_port(input string name, input logic [511:0] seen, input logic [511:0] want);
+  task automatic expect_port(input string name, input logic [CHAINS-1:0] seen,
+                             input logic [CHAINS-1:0] want = '0);
     if (seen !== want)
       fail($sformatf("%s is %0h, expected %0h", name, seen, want));
   endtask
@@ -410,12 +410,12 @@ module tb_segment_monitor #(
         IDLE: begin
           if (released_edges > 3 && hs_req_ready !== 1'b1)
             fail("hs_req_ready not 1 while idle");
-          expect_port("hs_quiesce_valid", hs_quiesce_valid, 0);
-          expect_port("hs_done_valid", hs_done_valid, 0);
-          expect_port("hs_done_status", hs_done_status, 0);
-          expect_port("chain_se", chain_se, 0);
-          expect_port("cg_en", cg_en, 0);
-          expect_port("chain_si", chain_si, 0);
+          expect_port("hs_quiesce_valid", CHAINS'(hs_quiesce_valid));
+          expect_port("hs_done_valid", CHAINS'(hs_done_valid));
+          expect_port("hs_done_status", CHAINS'(hs_done_status));
+          expect_port("chain_se", CHAINS'(chain_se));
+          expect_port("cg_en", CHAINS'(cg_en));
+          expect_port("chain_si", CHAINS'(chain_si));
           if (xfer_req) begin
             edge_t0 = clk_edge;
             requests++;
@@ -433,12 +433,12 @@ module tb_segment_monitor #(
         end
 
         NOT_ARMED: begin
-          expect_port("hs_req_ready", hs_req_ready, 0);
-          expect_port("hs_quiesce_valid", hs_quiesce_valid, 0);
-          expect_port("chain_se", chain_se, 0);
-          expect_port("cg_en", cg_en, 0);
+          expect_port("hs_req_ready", CHAINS'(hs_req_ready));
+          expect_port("hs_quiesce_valid", CHAINS'(hs_quiesce_valid));
+          expect_port("chain_se", CHAINS'(chain_se));
+          expect_port("cg_en", CHAINS'(cg_en));
           if (clk_edge == edge_t0 + 1) begin
-            expect_port("hs_done_valid after T0", hs_done_valid, 0);
+            expect_port("hs_done_valid after T0", CHAINS'(hs_done_valid));
           end else begin
             if (hs_done_valid !== 1'b1 || hs_done_status !== STATUS_NOT_ARMED)
               fail($sformatf("not-armed report after T0 + 1: valid %b status %b", hs_done_valid,
@@ -453,10 +453,10 @@ module tb_segment_monitor #(
         end
 
         CONFIGURE, QUIESCE: begin
-          expect_port("hs_req_ready", hs_req_ready, 0);
-          expect_port("hs_done_valid", hs_done_valid, 0);
-          expect_port("chain_se", chain_se, 0);
-          expect_port("cg_en", cg_en, 0);
+          expect_port("hs_req_ready", CHAINS'(hs_req_ready));
+          expect_port("hs_done_valid", CHAINS'(hs_done_valid));
+          expect_port("chain_se", CHAINS'(chain_se));
+          expect_port("cg_en", CHAINS'(cg_en));
           if (state == QUIESCE && hs_quiesce_valid !== 1'b1)
             fail("hs_quiesce_valid dropped before its transfer");
           if (state == CONFIGURE && hs_quiesce_valid === 1'b1) begin
@@ -474,18 +474,18 @@ module tb_segment_monitor #(
 
         RUN: begin
           k = clk_edge - 1 - edge_q;
-          expect_port("hs_req_ready", hs_req_ready, 0);
-          expect_port("hs_quiesce_valid", hs_quiesce_valid, 0);
+          expect_port("hs_req_ready", CHAINS'(hs_req_ready));
+          expect_port("hs_quiesce_valid", CHAINS'(hs_quiesce_valid));
           if (k < schedule_length) begin
             if ({chain_se, cg_en} !== schedule_ports[k])
               fail($sformatf("chain_se/cg_en %b/%b after edge Q + %0d, expected %b/%b", chain_se, cg_en, k,
                              schedule_ports[k][3], schedule_ports[k][2:0]));
-            expect_port("hs_done_valid before the last shift edge", hs_done_valid, 0);
+            expect_port("hs_done_valid before the last shift edge", CHAINS'(hs_done_valid));
             if (schedule_window[k] >= 0)
               shift_edge(schedule_window[k], schedule_shift[k]);
           end else begin
-            expect_port("chain_se after window N", chain_se, 0);
-            expect_port("cg_en after window N", cg_en, 0);
+            expect_port("chain_se after window N", CHAINS'(chain_se));
+            expect_port("cg_en after window N", CHAINS'(cg_en));
             if (hs_done_valid === 1'b1) begin
               edge_rise = clk_edge - 1;
               report_status = hs_done_status;
@@ -505,10 +505,10 @@ module tb_segment_monitor #(
         end
 
         REPORT: begin
-          expect_port("hs_req_ready", hs_req_ready, 0);
-          expect_port("hs_quiesce_valid", hs_quiesce_valid, 0);
-          expect_port("chain_se", chain_se, 0);
-          expect_port("cg_en", cg_en, 0);
+          expect_port("hs_req_ready", CHAINS'(hs_req_ready));
+          expect_port("hs_quiesce_valid", CHAINS'(hs_quiesce_valid));
+          expect_port("chain_se", CHAINS'(chain_se));
+          expect_port("cg_en", CHAINS'(cg_en));
           if (hs_done_valid !== 1'b1)
             fail("hs_done_valid dropped before its transfer");
           if (hs_done_status !== report_status)

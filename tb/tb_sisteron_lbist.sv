@@ -11,14 +11,15 @@ module tb_sisteron_lbist;
 
   localparam real RING_PERIOD_NS = 5.0;
   localparam real RING_PHASE_NS  = 1.313;
-  localparam int  SEGMENT_LIMIT  = 34000;
+  localparam longint SEGMENT_LIMIT = 34000;
 
-  localparam int REG_STATUS     = 8'h00;
-  localparam int REG_ECC_INJECT = 8'h01;
-  localparam int REG_ECC_COUNT  = 8'h02;
-  localparam int REG_REFUSED    = 8'h03;
-  localparam int REG_XING_DROP  = 8'h04;
-  localparam int REG_SIGNATURE  = 8'h08;
+  localparam int REG_STATUS     = 0;
+  localparam int REG_ECC_INJECT = 1;
+  localparam int REG_ECC_COUNT  = 2;
+  localparam int REG_REFUSED    = 3;
+  localparam int REG_XING_DROP  = 4;
+  localparam int REG_UNUSED     = 5;
+  localparam int REG_SIGNATURE  = 8;
 
   localparam logic [127:0] INJECT_FIELDS = 128'h7f_7f0f_ff03;
   localparam int ROW_CONTROL = 160;
@@ -580,11 +581,11 @@ module tb_sisteron_lbist;
 
   // Schedule positions of the loaded case
   function automatic longint position_save();
-    return 1 + case_length / 2;
+    return longint'(1 + case_length / 2);
   endfunction
 
   function automatic longint position_test();
-    return 1 + case_length + (case_length + 3) + case_length / 2;
+    return longint'(1 + case_length + (case_length + 3) + case_length / 2);
   endfunction
 
   function automatic longint position_restore();
@@ -594,7 +595,7 @@ module tb_sisteron_lbist;
     gap = case_length + 8 - patterns * (case_length + 3);
     if (gap < 0)
       gap = 0;
-    return 1 + case_length + patterns * (case_length + 3) + gap - case_length / 2;
+    return longint'(1 + case_length + patterns * (case_length + 3) + gap - case_length / 2);
   endfunction
 
   task automatic not_armed_request(input string label);
@@ -896,11 +897,11 @@ module tb_sisteron_lbist;
   // --------------------------------------------------------------------------
 
   // rst_n released just after ring edge 'release_edge'; the request's last flit comes at edge 'last'
-  task automatic ring_request_after_rst(input bit is_write, input int last, input int row,
+  task automatic ring_request_after_rst(input bit is_write, input longint last, input int row,
                                         input logic [127:0] value);
     longint release_edge;
     longint first_flit;
-    int flits;
+    longint flits;
     logic       not_ready;
     logic [7:0] aux;
     logic [127:0] data;
@@ -951,14 +952,23 @@ module tb_sisteron_lbist;
     longint release_edge;
     longint clk_release;
     logic [127:0] value;
+    int transfers;
 
     startup();
     load_case("short");
 
-    // hs_req held through the rst_n release transfers at edge 4
-    assert_rst();
+    // rst_n in a cycle with hs_req valid and ready both high: no transfer, and
+    // the request held through the release transfers at edge 4
+    transfers = u_monitor.transfers_req;
     request_wanted = 1;
+    @(posedge clk);
+    #(period_ns / 2.0);
+    if (hs_req_valid !== 1'b1 || hs_req_ready !== 1'b1)
+      fail("bench: hs_req valid and ready not both high before the reset");
+    assert_rst();
     wait_clk(4);
+    if (u_monitor.transfers_req != transfers)
+      fail("hs_req transfer at the edge after rst_n fell");
     #(period_ns / 4.0);
     clk_release = u_monitor.clk_edge;
     rst_n = 1'b1;
@@ -1039,11 +1049,11 @@ module tb_sisteron_lbist;
     write_register(REG_STATUS, '1);
     write_register(REG_ECC_COUNT, '1);
     write_register(REG_XING_DROP, '1);
-    write_register(8'h05, '1);
+    write_register(REG_UNUSED, '1);
     check_status_register();
     check_register(REG_ECC_COUNT, '0);
     check_register(REG_XING_DROP, '0);
-    check_register(8'h05, '0);
+    check_register(REG_UNUSED, '0);
     write_register(REG_ECC_INJECT, '1);
     check_register(REG_ECC_INJECT, INJECT_FIELDS);
     write_register(REG_ECC_INJECT, '0);
@@ -1148,7 +1158,7 @@ module tb_sisteron_lbist;
     end
 
     words = case_expect;
-    words[0] = 64'(inverted == 1 ? 4'b0100 : inverted == 2 ? 4'b0010 : 4'b0000);
+    words[0] = inverted == 1 ? 64'h4 : inverted == 2 ? 64'h2 : 64'h0;
     begin_segment();
     if (inverted == 2) begin
       if (bit_a < 64)
