@@ -67,7 +67,7 @@ module tb_ring_master (
   task automatic fail(input string text);
     errors++;
     if (errors <= 40)
-      $display("MISMATCH ring %0t ns edge %0d: %s", $realtime, edge_count, text);
+      $display("MISMATCH ring %0.3f ns, ring_clk edge %0d: %s", $realtime, edge_count, text);
   endtask
 
   // --------------------------------------------------------------------------

@@ -50,7 +50,7 @@ module tb_segment_monitor #(
   task automatic fail(input string text);
     errors++;
     if (errors <= 40)
-      $display("MISMATCH segment %0t ns edge %0d: %s", $realtime, clk_edge, text);
+      $display("MISMATCH segment %0.3f ns, clk edge %0d: %s", $realtime, clk_edge, text);
   endtask
 
   // --------------------------------------------------------------------------

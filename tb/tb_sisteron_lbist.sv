@@ -31,7 +31,7 @@ module tb_sisteron_lbist;
   real   period_ns = 0.909;
   string test_name = "workload";
   string case_dir = "tests/cases";
-  real   watchdog_us = 200.0;
+  real   watchdog_us = 60.0;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -248,7 +248,7 @@ module tb_sisteron_lbist;
   task automatic fail(input string text);
     errors++;
     if (errors <= 60)
-      $display("MISMATCH bench %0t ns: %s", $realtime, text);
+      $display("MISMATCH bench %0.3f ns: %s", $realtime, text);
   endtask
 
   function automatic int total_errors();
@@ -691,7 +691,7 @@ module tb_sisteron_lbist;
   // --------------------------------------------------------------------------
 
   task automatic run_workload();
-    watchdog_us = 120.0;
+    watchdog_us = 100.0;
     startup();
     load_case("workload");
     armed_segment("workload", case_expect);
