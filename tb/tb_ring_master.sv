@@ -541,6 +541,12 @@ module tb_ring_master (
     own_pending++;
   endtask
 
+  // A fetch header followed by an empty cycle, which the stop drops and counts
+  task automatic cut_fetch();
+    push_flit(header(4'd0, TYPE_FETCH, 1'b0, 8'h00));
+    gap_flit();
+  endtask
+
   task automatic reserved_packet(input logic [3:0] hop = 4'd0);
     push_flit(header(hop, TYPE_RESERVED, 1'b0, 8'h33));
   endtask
@@ -641,6 +647,11 @@ module tb_ring_master (
 
   task automatic last_request(output int position);
     position = request_count - 1;
+  endtask
+
+  task automatic expect_drops(input int count);
+    drops_min = saturated(drops_min + count);
+    drops_max = saturated(drops_max + count);
   endtask
 
   task automatic allow_drops(input int count);

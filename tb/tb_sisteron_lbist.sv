@@ -499,6 +499,7 @@ module tb_sisteron_lbist;
   int          check_limit = 40000;
   bit          check_wanted = 0;
   bit          check_finished = 0;
+  bit          check_from_bench = 0;
 
   task automatic end_segment(input string label, input logic [63:0] words [16], input int limit = 40000);
     check_label = label;
@@ -528,6 +529,14 @@ module tb_sisteron_lbist;
           finish_run();
         end
         wait_clk(2);
+
+        // Without a model case the bench's own MISR and prediction stand in
+        if (check_from_bench) begin
+          check_words[0] = 64'(u_monitor.predicted_status);
+          check_words[1] = 64'(u_monitor.predicted_failing);
+          for (int s = 0; s < SLICES; s++)
+            check_words[3 + s] = u_monitor.signature[s];
+        end
 
         if (u_monitor.transfers_req != segment_transfers[0] + 1 ||
             u_monitor.transfers_quiesce != segment_transfers[1] + 1 ||
@@ -1098,11 +1107,36 @@ module tb_sisteron_lbist;
     if (shadow_rows[174] !== old_value)
       fail("bench: row 174 changed");
 
+    // With clk stopped both queue entries stay held, so a third write is dropped
+    u_ring.saturate = 0;
+    u_ring.drain();
+    stop_clk();
+    write_row(176, row_value());
+    write_row(177, row_value());
+    u_ring.write_packet(1'b0, 8'd178, row_value());
+    u_ring.drain();
+    u_ring.expect_drops(1);
+    u_ring.wait_edges(4);
+    start_clk();
+    check_row(176);
+    check_row(177);
+    check_row(178);
+    u_ring.saturate = 1;
+
     // Segment with pass-through traffic around it
     armed_segment("segment in ring traffic", case_expect);
     for (int r = 170; r < 186; r++)
       check_row(r);
+
+    // The ring drop count saturates at 255
     u_ring.saturate = 0;
+    u_ring.drain();
+    for (int k = 0; k < 260; k++)
+      u_ring.cut_fetch();
+    u_ring.drain();
+    check_row(171);
+    if (u_ring.drops_min != 255)
+      fail($sformatf("ring drop count %0d after 260 cut fetches", u_ring.drops_min));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1272,11 +1306,36 @@ module tb_sisteron_lbist;
   // --------------------------------------------------------------------------
 
   task automatic run_short_segment();
+    logic [127:0] word;
+    logic [63:0] words [16];
+
     startup();
     load_case("one_pattern");
     armed_segment("one_pattern", case_expect);
     load_case("length_one");
     armed_segment("length_one", case_expect);
+
+    // L = 1 and N = 2 has a one-cycle restore gap. No model case covers it, so
+    // the first segment is checked against the bench's own models and its
+    // signatures then become the expected ones of a second segment.
+    word = shadow_rows[ROW_CONTROL];
+    word[22:16] = 7'd1;
+    word[30:24] = 7'd0;
+    write_row(1, row_value());
+    write_row(ROW_CONTROL, word);
+    sync_config();
+    check_from_bench = 1;
+    armed_segment("L = 1, N = 2, bench signatures", case_expect);
+    check_from_bench = 0;
+    words = case_expect;
+    words[0] = '0;
+    words[1] = '0;
+    for (int s = 0; s < SLICES; s += 2)
+      write_row(152 + s / 2, {u_monitor.signature[s + 1], u_monitor.signature[s]});
+    for (int s = 0; s < SLICES; s++)
+      words[3 + s] = u_monitor.signature[s];
+    sync_config();
+    armed_segment("L = 1, N = 2", words);
   endtask
 
   // --------------------------------------------------------------------------
