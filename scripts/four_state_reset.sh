@@ -60,6 +60,8 @@ for flavour in R L SL; do
         sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_${flavour}/g" \
             -e 's/^\(\s*\)buf (\(QN\?\), /\1buf #0.05 (\2, /' "$file" >> "$models"
     done
+    [[ -f $cells/empty.v ]] || fail "$cells/empty.v not found"
+    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_${flavour}/g" "$cells/empty.v" >> "$models"
 done
 
 for ram in fakeram_256x128 fakeram_256x64; do

@@ -57,6 +57,7 @@ class Netlist:
         self.masters = {}
         self.pins = collections.defaultdict(dict)
         self.loads = collections.defaultdict(list)
+        self.drivers = collections.defaultdict(list)
         self.alias = {}
         self.statements = {}
         modules = re.findall(r"\bmodule\s+(\S+)", text)
@@ -106,7 +107,9 @@ class Netlist:
         self.scan_out = {self.find(f"scan_out[{chain}]"): chain for chain in range(CHAINS)}
         for name, pins in self.pins.items():
             for pin, net in pins.items():
-                if pin not in outputs.get(self.masters[name], ()):
+                if pin in outputs.get(self.masters[name], ()):
+                    self.drivers[self.find(net)].append(name)
+                else:
                     self.loads[self.find(net)].append((name, pin))
 
 
@@ -114,7 +117,7 @@ def cell_outputs():
     outputs = {}
     folder = os.path.join(FLOW_HOME, "platforms", "asap7", "verilog", "stdcell")
     for file in sorted(os.listdir(folder)):
-        if not file.startswith("asap7sc7p5t_"):
+        if not (file.startswith("asap7sc7p5t_") or file == "empty.v"):
             continue
         text = open(os.path.join(folder, file)).read()
         for name, body in re.findall(r"\bmodule\s+(\w+)_ASAP7_75t_R\b(.*?)\bendmodule", text, flags=re.S):
@@ -227,6 +230,9 @@ netlist.index(outputs)
 # ----------------------------------------------------------------------------
 # Expected length and parity
 # ----------------------------------------------------------------------------
+for net, chain in netlist.scan_out.items():
+    if len(netlist.drivers[net]) != 1:
+        fail(f"scan_out[{chain}] has {len(netlist.drivers[net])} drivers: {' '.join(netlist.drivers[net][:3])}")
 traced = {chain: trace(netlist, chain) for chain in range(CHAINS)}
 if arguments.chains:
     if not os.path.isfile(arguments.chains):
@@ -265,7 +271,7 @@ folder = os.path.join(FLOW_HOME, "platforms", "asap7", "verilog", "stdcell")
 with open(models, "w") as handle:
     for flavour in ("R", "L", "SL"):
         for file in sorted(os.listdir(folder)):
-            if file.startswith("asap7sc7p5t_"):
+            if file.startswith("asap7sc7p5t_") or file == "empty.v":
                 text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", open(os.path.join(folder, file)).read())
                 if "_SEQ_" in file:
                     text = re.sub(r"^(\s*)buf \((QN?), ", r"\1buf #0.05 (\2, ", text, flags=re.M)
