@@ -5,13 +5,8 @@
 # Usage: scan_shift_sim.py NETLIST.v|DESIGN.odb [--chains scan_chains.txt]
 #                          [--break-chain N]
 #
-# Each chain is traced from scan_in[i] through SI pins, buffers and inverters
-# to scan_out[i], which gives its length and inversion parity. The flow's
-# chain report, when given, must list the same flops in the same order. The
-# netlist is then simulated in Icarus with kit cell models at a 10 ns shift
-# period, scan_mode = 1 and scan_en = 1, and every chain must return its
-# pattern after exactly its length, inverted by its parity.
-#
+# Length and inversion parity of each chain are traced in the netlist. The
+# flow's chain report, when given, must list the same flops in the same order.
 # --break-chain N ties SE of the middle flop of chain N low in a copy of the
 # netlist, which must make the run fail.
 

@@ -5,12 +5,10 @@
 # Usage: slack_correlation.py [--grt-odb 5_1_grt.odb] [--signoff sta.tsv]
 #                             [--sdc constraints/func.sdc] [--layer-rc layer_rc.tcl]
 #
-# The global-route side is timed here, in one OpenROAD session on the 5_1_grt
-# database: SS libraries, the flow's layer RC with global-route parasitics,
-# and the sign-off mode's SDC read as sign-off reads it (clock tree built,
-# clocks propagated, on-chip variation). The signed-off side is the setup
-# slack of each endpoint in sign-off's timing facts for the same mode and
-# corner. The 2,000 endpoints with the worst signed-off slack are compared.
+# The global-route side is timed here with the flow's layer RC and the sign-off
+# mode's SDC, read as sign-off reads it, so that only parasitics and the steps
+# after global route differ. The 2,000 endpoints with the worst signed-off
+# slack are compared.
 
 import argparse
 import math
