@@ -33,8 +33,6 @@ module tb_core_model #(
   bit                save_started = 0;
   bit                save_done = 0;
   logic [63:0]       noise = 64'h9e37_79b9_7f4a_7c15;
-  longint            shifts = 0;
-  longint            captures = 0;
 
   initial begin
     for (int c = 0; c < CHAINS; c++) begin
@@ -124,7 +122,6 @@ module tb_core_model #(
 
     if (enabled != '0) begin
       if (chain_se) begin
-        shifts++;
         if (cg_en == 3'b111) begin
           base = (base + length - 1) % length;
           flop[base] = chain_si;
@@ -134,7 +131,6 @@ module tb_core_model #(
           flop[position(0)] = (flop[position(0)] & ~enabled) | (chain_si & enabled);
         end
       end else begin
-        captures++;
         for (int j = 0; j < length; j++) begin
           logic [CHAINS-1:0] here;
           logic [CHAINS-1:0] value;

@@ -86,7 +86,6 @@ module tb_ring_master (
   bit          restart_gap = 0;
   bit          idle_junk = 0;
   logic [31:0] random_state = 32'h2545_f491;
-  int          background_packets = 0;
   int          poll_tags = 0;
 
   function automatic logic [31:0] next_random();
@@ -131,7 +130,6 @@ module tb_ring_master (
     push_flit(header(hop, kind, served, pick[23:16]), 0, 0, 0);
     for (int k = 1; k < packet_flits(kind); k++)
       push_flit(random_payload(), 0, 0, 0);
-    background_packets++;
   endtask
 
   // --------------------------------------------------------------------------
@@ -171,12 +169,7 @@ module tb_ring_master (
 
   // Requests to this stop, in order of their last flit
   int          request_count = 0;
-  logic [1:0]  request_type  [$];
-  logic        request_space [$];
-  logic [7:0]  request_index [$];
-  logic [127:0] request_data [$];
   longint      request_edge  [$];
-  bit          request_taken [$];
 
   // Poll answers by tag
   int          answer_state [int];
@@ -184,7 +177,6 @@ module tb_ring_master (
   logic [7:0]  answer_aux [int];
   logic [127:0] answer_data [int];
   int          answers_served = 0;
-  int          answers_ready = 0;
   int          flits_forwarded = 0;
 
   function automatic int saturated(int value);
@@ -213,17 +205,7 @@ module tb_ring_master (
 
   // Last flit of a write or fetch to this stop
   task automatic request_complete(input bit taken);
-    logic [127:0] data;
-    data = '0;
-    if (parse_type == TYPE_WRITE)
-      for (int k = 0; k < 8; k++)
-        data[16*k +: 16] = parse_flits[2 + k];
-    request_type.push_back(parse_type);
-    request_space.push_back(parse_flits[1][8]);
-    request_index.push_back(parse_flits[1][7:0]);
-    request_data.push_back(data);
     request_edge.push_back(edge_count);
-    request_taken.push_back(taken);
     request_count++;
     if (!taken) begin
       drops_min = saturated(drops_min + 1);
@@ -354,11 +336,8 @@ module tb_ring_master (
           if (answer_not_ready[tag] && ring_out_data !== data)
             fail($sformatf("not-ready poll changed data flit %0d: %h, sent %h", index, ring_out_data, data));
           answer_data[tag][16*index +: 16] = ring_out_data;
-          if (index == 7) begin
+          if (index == 7)
             answer_state[tag] = ANSWER_DONE;
-            if (!answer_not_ready[tag])
-              answers_ready++;
-          end
         end
       end
       default: ;
@@ -643,10 +622,6 @@ module tb_ring_master (
     read_wanted = 0;
     data = read_result;
     ok = read_ok;
-  endtask
-
-  task automatic last_request(output int position);
-    position = request_count - 1;
   endtask
 
   task automatic expect_drops(input int count);

@@ -192,7 +192,6 @@ module tb_segment_monitor #(
   logic [CHAINS-1:0]  saved [256];
   longint             weight_ones [4] = '{0, 0, 0, 0};
   longint             weight_bits [4] = '{0, 0, 0, 0};
-  bit                 check_patterns = 1;
 
   function automatic logic [CHAINS-1:0] pattern_bits(logic [127:0] s);
     logic [CHAINS-1:0] bits;
@@ -227,6 +226,7 @@ module tb_segment_monitor #(
   endfunction
 
   task automatic shift_edge(input int window, input int i);
+    logic [CHAINS-1:0] bits;
     if (window == 0)
       saved[i] = chain_so;
 
@@ -241,15 +241,11 @@ module tb_segment_monitor #(
         weight_ones[code] += $countones(chain_si & code_mask[code]);
         weight_bits[code] += $countones(code_mask[code]);
       end
-      if (check_patterns) begin
-        logic [CHAINS-1:0] bits;
-        bits = pattern_bits(prpg);
-        if (chain_si !== bits) begin
-          pattern_errors++;
-          if (pattern_errors <= 4)
-            fail($sformatf("chain_si of pattern %0d bit %0d differs in chains %h", window, i,
-                           chain_si ^ bits));
-        end
+      bits = pattern_bits(prpg);
+      if (chain_si !== bits) begin
+        pattern_errors++;
+        if (pattern_errors <= 4)
+          fail($sformatf("chain_si of pattern %0d bit %0d differs in chains %h", window, i, chain_si ^ bits));
       end
       prpg = prpg_step(prpg);
     end else begin
@@ -279,8 +275,6 @@ module tb_segment_monitor #(
   longint       run_position = -1;
 
   int           requests = 0;
-  int           quiesces = 0;
-  int           dones = 0;
   int           reports = 0;
   int           armed_reports = 0;
   int           transfers_req = 0;
@@ -342,7 +336,6 @@ module tb_segment_monitor #(
 
   task automatic complete_report();
     edge_d = clk_edge;
-    dones++;
     reports++;
     if (armed_at_t0)
       armed_reports++;
@@ -459,10 +452,8 @@ module tb_segment_monitor #(
           expect_port("cg_en", CHAINS'(cg_en));
           if (state == QUIESCE && hs_quiesce_valid !== 1'b1)
             fail("hs_quiesce_valid dropped before its transfer");
-          if (state == CONFIGURE && hs_quiesce_valid === 1'b1) begin
+          if (state == CONFIGURE && hs_quiesce_valid === 1'b1)
             state = QUIESCE;
-            quiesces++;
-          end
           if (state == CONFIGURE && clk_edge > edge_t0 + CONFIG_EDGES)
             fail($sformatf("hs_quiesce_valid not high after edge T0 + %0d", CONFIG_EDGES));
           if (xfer_quiesce) begin

@@ -789,6 +789,22 @@ module tb_sisteron_lbist;
     check_row(201);
     not_armed_request("after the reset in a write");
 
+    // A reset pulse shorter than a ring_clk cycle: the clk half of the crossing
+    // must wait for the ring half, or it replays the last write after the reset
+    for (int trial = 0; trial < 2; trial++) begin
+      write_register(REG_ECC_INJECT, 128'h3f_2a05_0301);
+      u_ring.drain();
+      u_ring.wait_edges(8);
+      ring_step();
+      assert_rst();
+      #(2.5 * period_ns);
+      rst_n = 1'b1;
+      u_ring.allow_drops(2);
+      wait_clk(40);
+      check_register(REG_ECC_INJECT, '0);
+      check_register(REG_REFUSED, '0);
+    end
+
     // One ring_clk cycle after the last flit of a write
     first = row_value();
     write_row(202, first);
@@ -1209,7 +1225,56 @@ module tb_sisteron_lbist;
     check_register(REG_ECC_COUNT, {96'h0, 16'(ecc_uncorrectable), 16'(ecc_corrected)});
   endtask
 
+  // Every bit number 0 to 127 as bit_a and as bit_b, in every store SRAM, with
+  // one-flop segments so that each point costs little more than its ring write
+  task automatic ecc_sweep();
+    logic [127:0] value;
+    int slice;
+    int bit_a;
+    int bit_b;
+    int inverted;
+
+    load_case("length_one");
+    always_ready = 1;
+    for (int point = 0; point < 512; point++) begin
+      slice = 2 * (point / 128) + point % 2;
+      bit_a = point % 128;
+      bit_b = (bit_a + 41) % 128;
+      value = '0;
+      value[0] = 1'b1;
+      value[1] = 1'b1;
+      value[19:16] = 4'(slice);
+      value[30:24] = 7'(bit_a);
+      value[38:32] = 7'(bit_b);
+      write_register(REG_ECC_INJECT, value);
+      u_ring.drain();
+      u_ring.wait_edges(5);
+
+      inverted = int'(bit_a <= 71) + int'(bit_b <= 71);
+      u_core.snapshot();
+      if (inverted == 2) begin
+        if (bit_a < 64)
+          u_core.expect_flip(64 * slice + bit_a, 0);
+        if (bit_b < 64)
+          u_core.expect_flip(64 * slice + bit_b, 0);
+      end
+      request_and_wait(200);
+      check_restored($sformatf("injection sweep, slice %0d bits %0d and %0d", slice, bit_a, bit_b));
+      if (inverted == 1)
+        ecc_corrected++;
+      if (inverted == 2)
+        ecc_uncorrectable++;
+    end
+    always_ready = 0;
+    completed_segments += 512;
+    last_status = u_monitor.report_status;
+    last_failing = '0;
+    check_register(REG_ECC_COUNT, {96'h0, 16'(ecc_uncorrectable), 16'(ecc_corrected)});
+    check_status_register();
+  endtask
+
   task automatic run_ecc();
+    watchdog_us = 150.0;
     startup();
     load_case("ecc");
     ecc_segment("single error in a data bit", 5, 3, 17, 0, 0);
@@ -1221,6 +1286,7 @@ module tb_sisteron_lbist;
     write_register(REG_ECC_INJECT, '0);
     check_register(REG_ECC_INJECT, '0);
     armed_segment("no injection", case_expect);
+    ecc_sweep();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1305,27 +1371,30 @@ module tb_sisteron_lbist;
   // short_segment: one pattern and chain length one
   // --------------------------------------------------------------------------
 
-  task automatic run_short_segment();
+  // A configuration without a model case: the first segment is checked against
+  // the bench's own models, and its signatures then become the expected ones
+  // of a second segment, which must pass.
+  task automatic bench_segment_pair(input string label, input int length, input int patterns,
+                                    input int interval);
     logic [127:0] word;
     logic [63:0] words [16];
 
-    startup();
-    load_case("one_pattern");
-    armed_segment("one_pattern", case_expect);
-    load_case("length_one");
-    armed_segment("length_one", case_expect);
-
-    // L = 1 and N = 2 has a one-cycle restore gap. No model case covers it, so
-    // the first segment is checked against the bench's own models and its
-    // signatures then become the expected ones of a second segment.
     word = shadow_rows[ROW_CONTROL];
-    word[22:16] = 7'd1;
-    word[30:24] = 7'd0;
-    write_row(1, row_value());
+    word[15:8] = 8'(length - 1);
+    word[22:16] = 7'(patterns - 1);
+    word[30:24] = 7'(interval - 1);
+    for (int k = 0; k < (patterns + interval - 1) / interval; k++)
+      if (!shadow_known[k])
+        write_row(k, row_value());
     write_row(ROW_CONTROL, word);
     sync_config();
+    if (case_length != length) begin
+      case_length = length;
+      u_core.fill(length, length + 29);
+    end
+
     check_from_bench = 1;
-    armed_segment("L = 1, N = 2, bench signatures", case_expect);
+    armed_segment({label, ", bench signatures"}, case_expect);
     check_from_bench = 0;
     words = case_expect;
     words[0] = '0;
@@ -1335,7 +1404,22 @@ module tb_sisteron_lbist;
     for (int s = 0; s < SLICES; s++)
       words[3 + s] = u_monitor.signature[s];
     sync_config();
-    armed_segment("L = 1, N = 2", words);
+    armed_segment(label, words);
+  endtask
+
+  task automatic run_short_segment();
+
+    startup();
+    load_case("one_pattern");
+    armed_segment("one_pattern", case_expect);
+    load_case("length_one");
+    armed_segment("length_one", case_expect);
+
+    // One-cycle restore gap, and seed intervals that do not divide N
+    bench_segment_pair("L = 1, N = 2", 1, 2, 1);
+    bench_segment_pair("L = 2, N = 3, I = 1", 2, 3, 1);
+    bench_segment_pair("L = 16, N = 5, I = 2", 16, 5, 2);
+    bench_segment_pair("L = 16, N = 3, I = 4", 16, 3, 4);
   endtask
 
   // --------------------------------------------------------------------------
