@@ -1,0 +1,52 @@
+# ============================================================================
+# config_backend.mk  ORFS settings from clock tree to final
+# ============================================================================
+
+# SDC_FILE is unset by the time the stage hooks run, so the post-tree hook
+# finds the constraints under a name of its own.
+export FLOW_SDC_FILE         := $(SDC_FILE)
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# Timing repair after the tree runs in the post-tree hook, once the SDC has
+# been read again with propagated clocks.
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Port registers are held within 30 ps of their clock's mean arrival after
+# the tree, which leaves 15 ps of the sign-off window (5% of 909 ps) to
+# routing and repair.
+export FLOW_PORT_PATTERNS    ?= chain_* cg_* hs_* ring_*
+export FLOW_PORT_SKEW_WINDOW  = 30
+export FLOW_HOLD_MARGIN       = 10
+
+# ============================================================================
+# Global route
+# ============================================================================
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/scripts/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/post_global_route.tcl
+export FLOW_GRT_LAYER_ADJUSTMENT ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+
+# ============================================================================
+# Detailed route and fill
+# ============================================================================
+export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/scripts/detail_route.tcl
+
+# ============================================================================
+# Final
+# ============================================================================
+export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/scripts/final.tcl
+export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/scripts/final_checks.tcl
+
+# ============================================================================
+# ECO and hand-off views
+# ============================================================================
+# Flow corners against the kit's corner names, which sign-off and the views
+# use. The typical corner serves the views only.
+export FLOW_SIGNOFF_CORNERS   = slow SS typical TT fast FF
+export FLOW_SIGNOFF_PARASITICS ?= $(BUILD_DIR)/signoff/sisteron_lbist/parasitics
+export TYPICAL_LIB_FILES      = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FLOW_ECO_SETUP_MARGIN  = 5
+export FLOW_ECO_HOLD_MARGIN   = 5

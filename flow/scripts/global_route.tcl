@@ -1,0 +1,38 @@
+# ============================================================================
+# global_route.tcl  Layer capacity and margins before global routing
+# ============================================================================
+
+# Repair after global routing aims at the stage margins of the set-up
+set ::env(SETUP_SLACK_MARGIN) $::env(FLOW_SETUP_MARGIN_GRT)
+set ::env(HOLD_SLACK_MARGIN) $::env(FLOW_HOLD_MARGIN)
+
+# An overflow report left by an earlier run would read as this run's
+file delete {*}[glob -nocomplain $::env(REPORTS_DIR)/congestion*.rpt]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_CLK_ROUTING_LAYER)
+
+# ============================================================================
+# Layer capacity
+# ============================================================================
+foreach { layer adjustment } $::env(FLOW_GRT_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ============================================================================
+# M7 reservation
+# ============================================================================
+# The floorplan's M7 blockages must reach the router as obstructions. The
+# post-route hook holds the guides to them.
+set block [ord::get_db_block]
+set reserved 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if { [[$box getTechLayer] getName] == "M7" } {
+    incr reserved
+  }
+}
+utl::info FLW 960 "M7 blockages seen by the router: $reserved"
+if { [info exists ::env(FLOW_M7_RESERVE_WIDTH)] && $reserved == 0 } {
+  utl::error FLW 961 "global_route: the M7 reservation is missing from the database"
+}
