@@ -380,7 +380,8 @@ def main():
 
         out.write("\n# setup margins (ps)\n")
         for stage, value, reason in SETUP_MARGINS:
-            out.write(f"export {'FLOW_SETUP_MARGIN_' + stage:<28} = {value:<4} # {reason}\n")
+            out.write(f"# {reason}\n")
+            out.write(f"export {'FLOW_SETUP_MARGIN_' + stage:<28} = {value}\n")
 
         out.write("\n# parasitics\n")
         out.write(f"export {'LAYER_PARASITICS_FILE':<28} = {os.path.abspath(rc_path)}\n")

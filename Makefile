@@ -1,0 +1,111 @@
+# ============================================================================
+# Makefile  Build targets for sisteron_lbist
+# ============================================================================
+
+SHELL        := /bin/bash
+PYTHON_EXE   ?= python3
+FLOW_HOME    ?= /opt/orfs/flow
+BUILD_DIR    := $(CURDIR)/build
+SETUP_DIR    := $(BUILD_DIR)/setup
+SETUP_MK     := $(SETUP_DIR)/flow_setup.mk
+FLOW_WORK    := $(BUILD_DIR)/flow
+RESULTS      := $(FLOW_WORK)/results/asap7/sisteron_lbist/base
+REPORTS      := $(FLOW_WORK)/reports/asap7/sisteron_lbist/base
+DESIGN_JSON  ?= $(CURDIR)/design.json
+
+.PHONY: all setup synth floorplan place flow-step cellcount check-floorplan check-floorplan-cases \
+        flow-picture flow-clean
+
+all: place
+
+# ============================================================================
+# Flow set-up
+# ============================================================================
+setup: $(SETUP_MK)
+
+$(SETUP_MK): flow/setup/generate_setup.py
+	python3 flow/setup/generate_setup.py --out $(SETUP_DIR) --flow-home $(FLOW_HOME)
+
+# ============================================================================
+# Flow stages (ORFS with the project's hooks)
+# ============================================================================
+# The platform overwrites DONT_USE_CELLS, so the generated lists are given on
+# the command line. Synthesis gets the stricter one.
+setup_value   = $(shell sed -n 's/^export $(1) *= *//p' $(SETUP_MK))
+ORFS          = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                DESIGN_JSON=$(DESIGN_JSON)
+RTL_FILES     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+FLOORPLAN_HOOKS = flow/scripts/outline.tcl flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
+                  flow/scripts/macro_place.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl \
+                  flow/scripts/flow_util.tcl
+PLACE_HOOKS   = flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/flow_util.tcl
+
+synth: $(RESULTS)/1_synth.odb
+
+SDC_FILE     ?= $(CURDIR)/constraints/flow.sdc
+SDC_FILES     = $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))common.sdc)
+
+# Settings of later stages only rerun from the floorplan on.
+$(RESULTS)/1_synth.odb: $(SETUP_MK) $(RTL_FILES) $(DESIGN_JSON) $(SDC_FILES)
+	$(ORFS) clean_synth
+	$(ORFS) synth DONT_USE_CELLS='$(call setup_value,FLOW_SYNTH_DONT_USE_CELLS)'
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_HOOKS) flow/config.mk
+	$(ORFS) do-floorplan DONT_USE_CELLS='$(call setup_value,FLOW_DONT_USE_CELLS)'
+
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_HOOKS) flow/config.mk
+	$(ORFS) do-place DONT_USE_CELLS='$(call setup_value,FLOW_DONT_USE_CELLS)'
+
+# One ORFS step again from the database of the step before it, for example
+# make flow-step STEP=3_5_place_dp
+flow-step:
+	$(ORFS) do-$(STEP) DONT_USE_CELLS='$(call setup_value,FLOW_DONT_USE_CELLS)'
+
+# ============================================================================
+# Flow reports and checks
+# ============================================================================
+cellcount: $(RESULTS)/1_synth.odb
+	ODB=$(RESULTS)/1_synth.odb OUT=$(FLOW_WORK)/CELLCOUNT.txt openroad -no_init -exit -threads 8 \
+	  flow/scripts/cell_count.tcl 2>&1 | tail -20
+
+check-floorplan: $(RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb \
+	  --input-odb $(RESULTS)/3_2_place_iop.odb --setup $(SETUP_MK) --config flow/config.mk \
+	  --chains $(REPORTS)/scan_chains.txt
+
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+flow-picture: $(RESULTS)/3_place.odb
+	echo 'read_db $(RESULTS)/3_place.odb; write_def $(BUILD_DIR)/sisteron_lbist_placed.def' > $(BUILD_DIR)/write_def.tcl
+	openroad -no_init -exit $(BUILD_DIR)/write_def.tcl > /dev/null
+	$(PYTHON_EXE) flow/scripts/picture.py $(BUILD_DIR)/sisteron_lbist_placed.def $(BUILD_DIR)/sisteron_lbist_placed.png \
+	  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+flow-clean:
+	rm -rf $(FLOW_WORK) $(SETUP_DIR)
+
+# Each bad case must make the floorplan check fail: edits of the placed
+# database, and flow settings with a signal layer too many.
+FLOORPLAN_CASES = $(wildcard tests/cases/checks/floorplan_*.tcl)
+check-floorplan-cases: $(RESULTS)/3_place.odb
+	@mkdir -p $(BUILD_DIR)/floorplan_cases
+	@passed=0; failed=0; \
+	for case in $(FLOORPLAN_CASES); do \
+	  bad=$(BUILD_DIR)/floorplan_cases/$$(basename $$case .tcl).odb; \
+	  IN=$(RESULTS)/3_place.odb OUT=$$bad openroad -no_init -exit $$case > $$bad.log 2>&1 || { echo "cannot build $$bad"; exit 1; }; \
+	  if python3 scripts/check_floorplan.py --odb $$bad --input-odb $(RESULTS)/3_2_place_iop.odb \
+	       --setup $(SETUP_MK) --config flow/config.mk --chains $(REPORTS)/scan_chains.txt > $$bad.check 2>&1; \
+	  then echo "not caught: $$case"; failed=$$((failed + 1)); \
+	  else echo "caught: $$case ($$(grep -m1 '  FAIL' $$bad.check | sed 's/^ *FAIL //'))"; passed=$$((passed + 1)); fi; \
+	done; \
+	if python3 scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --input-odb $(RESULTS)/3_2_place_iop.odb \
+	     --setup tests/cases/checks/floorplan_setup_m8.mk --config flow/config.mk \
+	     --chains $(REPORTS)/scan_chains.txt > $(BUILD_DIR)/floorplan_cases/setup_m8.check 2>&1; \
+	then echo "not caught: floorplan_setup_m8.mk"; failed=$$((failed + 1)); \
+	else echo "caught: floorplan_setup_m8.mk"; passed=$$((passed + 1)); fi; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

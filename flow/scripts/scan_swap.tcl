@@ -1,0 +1,73 @@
+# ============================================================================
+# scan_swap.tcl  Swap plain flops for their SDFH scan twins
+# ============================================================================
+
+source $::env(FLOW_SCRIPTS)/flow_util.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+set scan_enable_port [$block findBTerm scan_en]
+if { $scan_enable_port == "NULL" } {
+  utl::error FLW 910 "scan_swap: port scan_en not found"
+}
+set scan_enable [$scan_enable_port getNet]
+if { $scan_enable == "NULL" } {
+  set scan_enable [odb::dbNet_create $block scan_en]
+  $scan_enable_port connect $scan_enable
+}
+
+# Reset synchronisers keep their asynchronous flops: no scan flop has a reset.
+set kept {}
+foreach inst [instances_under [wrapper_instances lbist_reset_sync]] {
+  dict set kept [$inst getName] 1
+}
+
+set swapped 0
+set skipped 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![regexp {^DFFHQNx(\d+)_ASAP7_75t_} [$master getName] -> drive] } {
+    continue
+  }
+  set name [$inst getName]
+  if { [dict exists $kept $name] } {
+    incr skipped
+    continue
+  }
+  set twin [$db findMaster "SDFHx${drive}_ASAP7_75t_$::env(FLOW_PRIMARY_VT)"]
+  if { $twin == "NULL" } {
+    utl::error FLW 911 "scan_swap: no scan twin for [$master getName]"
+  }
+
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+
+  set scan_flop [odb::dbInst_create $block $twin $name]
+  foreach pin {D CLK QN} {
+    set net [dict get $nets $pin]
+    if { $net != "NULL" } {
+      [$scan_flop findITerm $pin] connect $net
+    }
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  incr swapped
+}
+
+puts "Scan swap: $swapped flops to SDFH, $skipped reset synchroniser flops kept"
+
+# Any flop left without a scan twin would break a chain
+set plain 0
+foreach inst [$block getInsts] {
+  if { [string match "DFF*" [[$inst getMaster] getName]] &&
+       ![dict exists $kept [$inst getName]] } {
+    puts "  not swapped: [$inst getName] ([[$inst getMaster] getName])"
+    incr plain
+  }
+}
+if { $plain > 0 } {
+  utl::error FLW 912 "scan_swap: $plain flops have no scan twin"
+}
