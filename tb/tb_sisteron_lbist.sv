@@ -1225,8 +1225,9 @@ module tb_sisteron_lbist;
     check_register(REG_ECC_COUNT, {96'h0, 16'(ecc_uncorrectable), 16'(ecc_corrected)});
   endtask
 
-  // Every bit number 0 to 127 as bit_a and as bit_b, in every store SRAM, with
-  // one-flop segments so that each point costs little more than its ring write
+  // Every bit number 0 to 127 as bit_a and as bit_b, in both halves of every
+  // store SRAM, with one-flop segments so that each point costs little more
+  // than its ring write
   task automatic ecc_sweep();
     logic [127:0] value;
     int slice;
@@ -1236,8 +1237,8 @@ module tb_sisteron_lbist;
 
     load_case("length_one");
     always_ready = 1;
-    for (int point = 0; point < 512; point++) begin
-      slice = 2 * (point / 128) + point % 2;
+    for (int point = 0; point < 1024; point++) begin
+      slice = point / 128;
       bit_a = point % 128;
       bit_b = (bit_a + 41) % 128;
       value = '0;
@@ -1266,7 +1267,7 @@ module tb_sisteron_lbist;
         ecc_uncorrectable++;
     end
     always_ready = 0;
-    completed_segments += 512;
+    completed_segments += 1024;
     last_status = u_monitor.report_status;
     last_failing = '0;
     check_register(REG_ECC_COUNT, {96'h0, 16'(ecc_uncorrectable), 16'(ecc_corrected)});
@@ -1274,7 +1275,7 @@ module tb_sisteron_lbist;
   endtask
 
   task automatic run_ecc();
-    watchdog_us = 150.0;
+    watchdog_us = 250.0;
     startup();
     load_case("ecc");
     ecc_segment("single error in a data bit", 5, 3, 17, 0, 0);
