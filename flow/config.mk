@@ -75,7 +75,7 @@ export MACRO_ROWS_HALO_Y  = $(FLOW_MACRO_HALO)
 # ============================================================================
 # Placement
 # ============================================================================
-export PLACE_DENSITY      = 0.62
+export PLACE_DENSITY      = 0.50
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 export FLOW_SCAN_CHAINS   = 32
