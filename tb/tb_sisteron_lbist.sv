@@ -799,7 +799,6 @@ module tb_sisteron_lbist;
       assert_rst();
       #(2.5 * period_ns);
       rst_n = 1'b1;
-      u_ring.allow_drops(2);
       wait_clk(40);
       check_register(REG_ECC_INJECT, '0);
       check_register(REG_REFUSED, '0);
