@@ -21,11 +21,24 @@ estimate_parasitics -placement
 # ============================================================================
 # Reports
 # ============================================================================
+# The functional view holds scan_mode and scan_en low, as the func mode of
+# sign-off does. The case analysis lives only in this session.
 set slow [lindex $::env(CORNERS) 0]
 report_worst_slack -max -digits 1
 report_tns -digits 1
-report_checks -path_delay max -corner $slow -group_path_count 20 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/3_place_setup.rpt
-report_checks -path_delay max -corner $slow -group_path_count 200 -endpoint_path_count 1 \
-  -format end -digits 1 > $::env(REPORTS_DIR)/3_place_endpoints.rpt
 puts [format "SLVT share %.1f%%" [slvt_share]]
+
+set report $::env(REPORTS_DIR)/3_place_setup.rpt
+set endpoints $::env(REPORTS_DIR)/3_place_endpoints.rpt
+report_checks -path_delay max -corner $slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay max -corner $slow -group_path_count 500 -endpoint_path_count 1 -format end \
+  -digits 1 > $endpoints
+
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+puts "Functional view (scan_mode = 0, scan_en = 0)"
+report_worst_slack -max -digits 1
+report_checks -path_delay max -corner $slow -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  >> $report
+report_checks -path_delay max -corner $slow -group_path_count 500 -endpoint_path_count 1 -format end \
+  -digits 1 >> $endpoints
+unset_case_analysis [get_ports {scan_mode scan_en}]

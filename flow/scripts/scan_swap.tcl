@@ -25,9 +25,10 @@ foreach inst [instances_under [wrapper_instances lbist_reset_sync]] {
 
 set swapped 0
 set skipped 0
+set plain 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { ![regexp {^DFFHQNx(\d+)_ASAP7_75t_} [$master getName] -> drive] } {
+  if { ![string match "DFF*" [$master getName]] } {
     continue
   }
   set name [$inst getName]
@@ -35,10 +36,12 @@ foreach inst [$block getInsts] {
     incr skipped
     continue
   }
-  set twin [$db findMaster "SDFHx${drive}_ASAP7_75t_$::env(FLOW_PRIMARY_VT)"]
-  if { $twin == "NULL" } {
-    utl::error FLW 911 "scan_swap: no scan twin for [$master getName]"
+  if { ![regexp {^DFFHQNx(\d+)_ASAP7_75t_} [$master getName] -> drive] } {
+    puts "  no scan twin: $name ([$master getName])"
+    incr plain
+    continue
   }
+  set twin [$db findMaster "SDFHx${drive}_ASAP7_75t_$::env(FLOW_PRIMARY_VT)"]
 
   set nets {}
   foreach pin {D CLK QN} {
@@ -57,17 +60,8 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-puts "Scan swap: $swapped flops to SDFH, $skipped reset synchroniser flops kept"
-
-# Any flop left without a scan twin would break a chain
-set plain 0
-foreach inst [$block getInsts] {
-  if { [string match "DFF*" [[$inst getMaster] getName]] &&
-       ![dict exists $kept [$inst getName]] } {
-    puts "  not swapped: [$inst getName] ([[$inst getMaster] getName])"
-    incr plain
-  }
-}
+# A flop left without a scan twin would be missing from every chain
 if { $plain > 0 } {
   utl::error FLW 912 "scan_swap: $plain flops have no scan twin"
 }
+puts "Scan swap: $swapped flops to SDFH, $skipped reset synchroniser flops kept"
