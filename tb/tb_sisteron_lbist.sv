@@ -1293,6 +1293,32 @@ module tb_sisteron_lbist;
   // weights: one-probability of each weight code
   // --------------------------------------------------------------------------
 
+  // The cases give each chain one weight code, so each further segment moves
+  // every code up by one step: over the run every chain takes all four codes
+  // and every phase-shifter output is used. Each chain is also masked in
+  // exactly one of these segments.
+  task automatic rotated_segment(input int step);
+    logic [127:0] row;
+
+    for (int s = 0; s < SLICES; s++) begin
+      row = '0;
+      for (int i = 0; i < 64; i++)
+        row[2 * i +: 2] = case_rows[128 + s][2 * i +: 2] + 2'(step);
+      write_row(128 + s, row);
+    end
+    for (int k = 0; k < (SLICES + 1) / 2; k++) begin
+      row = '0;
+      for (int i = 0; i < 128; i++)
+        row[i] = (128 * k + i) % 3 == step - 1;
+      write_row(144 + k, row);
+    end
+    sync_config();
+
+    check_from_bench = 1;
+    armed_segment($sformatf("weight codes moved by %0d, every third chain masked", step), case_expect);
+    check_from_bench = 0;
+  endtask
+
   task automatic run_weights();
     real probability [4];
     real tolerance;
@@ -1313,6 +1339,9 @@ module tb_sisteron_lbist;
       if (share < probability[code] - tolerance || share > probability[code] + tolerance)
         fail($sformatf("weight code %0d gives one-probability %f, expected %f", code, share, probability[code]));
     end
+
+    for (int step = 1; step < 4; step++)
+      rotated_segment(step);
   endtask
 
   // --------------------------------------------------------------------------
