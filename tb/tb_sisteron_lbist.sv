@@ -1499,6 +1499,46 @@ module tb_sisteron_lbist;
   endtask
 
   // --------------------------------------------------------------------------
+  // stopped_reset: a crossing reset while clk is stopped, then ring writes
+  // --------------------------------------------------------------------------
+
+  // After the reset both queue entries are free, and with clk stopped they
+  // stay held, so of three writes the third is dropped. Each pass starts
+  // the crossing pointers at another position.
+  task automatic run_stopped_reset();
+    startup();
+    for (int pass = 0; pass < 8; pass++) begin
+      for (int k = 0; k < pass % 4; k++)
+        write_row(236, row_value());
+      check_row(236);
+      u_ring.drain();
+      u_ring.wait_edges(8);
+
+      stop_clk();
+      if (pass < 4) begin
+        ring_reset_pulse(4);
+      end else begin
+        assert_rst();
+        u_ring.wait_edges(4);
+        rst_n = 1'b1;
+        u_ring.wait_edges(4);
+      end
+      write_row(237, row_value());
+      write_row(238, row_value());
+      u_ring.write_packet(1'b0, 8'd239, row_value());
+      u_ring.drain();
+      u_ring.expect_drops(1);
+      u_ring.wait_edges(4);
+      start_clk();
+      wait_clk(10);
+
+      check_row(237);
+      check_row(238);
+      check_row(239);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // not_armed: requests with nothing armed
   // --------------------------------------------------------------------------
 
@@ -1537,7 +1577,8 @@ module tb_sisteron_lbist;
   initial begin
     #0;
     if (!(test_name inside {"workload", "reset_core", "reset_ring", "first_access", "ring_traffic", "mask_fault",
-                            "ecc", "weights", "stalls", "short_segment", "config_refusal", "not_armed"})) begin
+                            "ecc", "weights", "stalls", "short_segment", "config_refusal", "not_armed",
+                            "stopped_reset"})) begin
       fail($sformatf("unknown run %s", test_name));
       finish_run();
     end
@@ -1555,5 +1596,6 @@ module tb_sisteron_lbist;
   initial begin #0; if (test_name == "short_segment")  begin run_short_segment();  finish_run(); end end
   initial begin #0; if (test_name == "config_refusal") begin run_config_refusal(); finish_run(); end end
   initial begin #0; if (test_name == "not_armed")      begin run_not_armed();      finish_run(); end end
+  initial begin #0; if (test_name == "stopped_reset")  begin run_stopped_reset();  finish_run(); end end
 
 endmodule
