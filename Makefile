@@ -36,7 +36,7 @@ ORFS          = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CUR
                 DESIGN_JSON=$(DESIGN_JSON)
 RTL_FILES     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FLOORPLAN_HOOKS = flow/scripts/outline.tcl flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
-                  flow/scripts/macro_place.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl \
+                  flow/scripts/macro_place.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl flow/scripts/pdn_check.tcl \
                   flow/scripts/flow_util.tcl
 PLACE_HOOKS   = flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/flow_util.tcl
 

@@ -69,6 +69,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
 export TAPCELL_TCL        = $(FLOW_DIR)/scripts/tapcell.tcl
 export PDN_TCL            = $(FLOW_DIR)/scripts/pdn.tcl
+export POST_PDN_TCL       = $(FLOW_DIR)/scripts/pdn_check.tcl
 export MACRO_ROWS_HALO_X  = $(FLOW_MACRO_HALO)
 export MACRO_ROWS_HALO_Y  = $(FLOW_MACRO_HALO)
 
