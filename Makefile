@@ -109,3 +109,65 @@ check-floorplan-cases: $(RESULTS)/3_place.odb
 	then echo "not caught: floorplan_setup_m8.mk"; failed=$$((failed + 1)); \
 	else echo "caught: floorplan_setup_m8.mk"; passed=$$((passed + 1)); fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# ============================================================================
+# Back end: clock tree, routing, final, ECO and views
+# ============================================================================
+include flow/backend.mk
+
+# ============================================================================
+# Reference model and generated cases
+# ============================================================================
+.PHONY: model-check cases sources place-gp place-checks place-checks-cases early ci
+
+model-check:
+	python3 model/test_model.py
+	python3 model/make_cases.py --check
+
+cases:
+	python3 model/make_cases.py
+
+# ============================================================================
+# Sign-off of the sources: lock, design, bench and mutants
+# ============================================================================
+SIGNOFF_CONFIG = signoff/sisteron_lbist.toml
+SIGNOFF_CORES ?= 8
+
+sources:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  --out $(BUILD_DIR)/signoff/sources
+
+# ============================================================================
+# Flow checks on the placed design, as CI runs them
+# ============================================================================
+place-gp: $(RESULTS)/3_3_place_gp.odb
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_HOOKS) flow/config.mk
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	  DONT_USE_CELLS='$(call setup_value,FLOW_DONT_USE_CELLS)'
+
+# Unconstrained endpoints, names that match nothing, illegal macros and
+# unconnected supplies, on the globally placed database
+PLACE_CHECK_SDC ?= $(SDC_FILE)
+place-checks: $(RESULTS)/3_3_place_gp.odb flow/scripts/place_checks.tcl scripts/place_checks.py
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_checks.tcl RUN_LOG_NAME_STEM=3_3_place_checks \
+	  PLACE_CHECK_SDC=$(PLACE_CHECK_SDC) DONT_USE_CELLS='$(call setup_value,FLOW_DONT_USE_CELLS)' \
+	  > $(FLOW_WORK)/place_checks.log 2>&1 || { tail -20 $(FLOW_WORK)/place_checks.log; exit 1; }
+	python3 scripts/place_checks.py $(FLOW_WORK)/place_checks.log
+
+early: $(RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(SIGNOFF_CORES) \
+	  --out $(BUILD_DIR)/signoff/early
+
+# ============================================================================
+# Continuous integration (the README's test command)
+# ============================================================================
+# The sources and the flow are independent: make -j2 ci runs them side by side.
+ci: model-check sources place-checks place-checks-cases check-floorplan check-floorplan-cases early
+
+# The place check must fail on constraints that name a missing port
+place-checks-cases: $(RESULTS)/3_3_place_gp.odb
+	if $(MAKE) --no-print-directory place-checks \
+	     PLACE_CHECK_SDC=$(CURDIR)/tests/cases/checks/place_bad_name.sdc > $(FLOW_WORK)/place_checks_bad.log 2>&1; \
+	then echo "not caught: place_bad_name.sdc"; exit 1; \
+	else echo "caught: place_bad_name.sdc ($$(grep -m1 '  FAIL' $(FLOW_WORK)/place_checks_bad.log | sed 's/^ *FAIL //'))"; fi
