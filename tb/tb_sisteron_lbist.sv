@@ -1296,8 +1296,9 @@ module tb_sisteron_lbist;
   // The cases give each chain one weight code, so each further segment moves
   // every code up by one step: over the run every chain takes all four codes
   // and every phase-shifter output is used. Each chain is also masked in
-  // exactly one of these segments.
-  task automatic rotated_segment(input int step);
+  // exactly one of these segments, and the launch masks take the values
+  // whose bit 0 is 0, which no case uses.
+  task automatic rotated_segment(input int step, input logic [2:0] launch_mask);
     logic [127:0] row;
 
     for (int s = 0; s < SLICES; s++) begin
@@ -1312,10 +1313,14 @@ module tb_sisteron_lbist;
         row[i] = (128 * k + i) % 3 == step - 1;
       write_row(144 + k, row);
     end
+    row = shadow_rows[ROW_CONTROL];
+    row[34:32] = launch_mask;
+    write_row(ROW_CONTROL, row);
     sync_config();
 
     check_from_bench = 1;
-    armed_segment($sformatf("weight codes moved by %0d, every third chain masked", step), case_expect);
+    armed_segment($sformatf("weight codes moved by %0d, every third chain masked, launch mask %b", step,
+                            launch_mask), case_expect);
     check_from_bench = 0;
   endtask
 
@@ -1340,8 +1345,9 @@ module tb_sisteron_lbist;
         fail($sformatf("weight code %0d gives one-probability %f, expected %f", code, share, probability[code]));
     end
 
-    for (int step = 1; step < 4; step++)
-      rotated_segment(step);
+    rotated_segment(1, 3'b110);
+    rotated_segment(2, 3'b010);
+    rotated_segment(3, 3'b000);
   endtask
 
   // --------------------------------------------------------------------------
