@@ -15,6 +15,13 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# The SRAM clock gates are sized for the 25 fF of the SRAM clock pin: the
+# wrapper's ICGx1 gives 235 ps of slew at SS, and sign-off allows 60 ps at
+# TT. Holding 60 ps at the slowest corner leaves TT well inside that.
+export FLOW_SRAM_GATE_CELLS   = ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+export FLOW_SRAM_CLOCK_SLEW   = 60
+export FLOW_SRAM_LEAF_RADIUS  = 30
+
 # Port registers are held within 30 ps of their clock's mean arrival after
 # the tree, which leaves 15 ps of the sign-off window (5% of 909 ps) to
 # routing and repair.

@@ -2,36 +2,56 @@
 # backend_util.tcl  Clock arrival and timing queries after the tree
 # ============================================================================
 
-# Rising-edge arrival at every register clock pin of a clock, in ps, midway
-# between early and late, as {corner {pin ps}} with STA pin objects. Macros
-# and clock gates are no registers of the tree and are left out.
+# Rising-edge clock arrival at a pin, in ps, midway between early and late,
+# as {corner ps}
+proc pin_arrivals { pin clock } {
+  sta::worst_slack_cmd max
+  set times [dict create]
+  set vertex [lindex [$pin vertices] 0]
+  foreach side { min max } {
+    set paths [$vertex path_iterator rise $side]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { [regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner name] &&
+           $name == $clock } {
+        dict lappend times $corner [expr { ([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e12 }]
+      }
+    }
+    $paths finish
+  }
+  set found [dict create]
+  dict for { corner values } $times {
+    dict set found $corner [expr { ([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0 }]
+  }
+  return $found
+}
+
+# Arrival at every register clock pin of a clock, as {corner {pin ps}} with
+# STA pin objects. Macros and clock gates are no registers of the tree and
+# are left out.
 proc register_arrivals { clock } {
   sta::worst_slack_cmd max
   set found [dict create]
   foreach pin [sta::all_registers -clock_pins] {
-    set cell [[$pin instance] cell]
-    if { [string match "ICG*" [get_name $cell]] || [string match "fakeram*" [get_name $cell]] } {
+    set cell [get_name [[$pin instance] cell]]
+    if { [string match "ICG*" $cell] || [string match "fakeram*" $cell] } {
       continue
     }
-    set times [dict create]
-    set vertex [lindex [$pin vertices] 0]
-    foreach side { min max } {
-      set paths [$vertex path_iterator rise $side]
-      while { [$paths has_next] } {
-        set path [$paths next]
-        if { [regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner name] &&
-             $name == $clock } {
-          dict lappend times $corner [expr { ([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e12 }]
-        }
-      }
-      $paths finish
-    }
-    dict for { corner values } $times {
-      dict set found $corner $pin \
-        [expr { ([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0 }]
+    dict for { corner time } [pin_arrivals $pin $clock] {
+      dict set found $corner $pin $time
     }
   }
   return $found
+}
+
+# Mean register arrival of a clock, as {corner ps}
+proc register_means { clock } {
+  set means [dict create]
+  dict for { corner arrivals } [register_arrivals $clock] {
+    set values [dict values $arrivals]
+    dict set means $corner [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
+  }
+  return $means
 }
 
 # Clock pins (STA objects) of the registers that drive or sample the ports

@@ -82,3 +82,7 @@ puts $summary "router DRC markers $drc_count"
 puts $summary "signal shapes in reserved M7 channels $in_channels"
 close $summary
 puts [exec cat $::env(REPORTS_DIR)/6_final_summary.txt]
+
+if { $in_channels > 0 } {
+  utl::error FLW 982 "final: $in_channels signal shapes lie in the reserved M7 channels"
+}

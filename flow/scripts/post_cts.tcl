@@ -8,15 +8,144 @@ source $::env(FLOW_SCRIPTS)/backend_util.tcl
 set block [ord::get_db_block]
 
 # ============================================================================
-# SRAM clock pins back on their gates
+# SRAM clock gates
 # ============================================================================
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name net_name
-  set net [$block findNet $net_name]
-  if { $net == "NULL" } {
-    utl::error FLW 951 "post_cts: gated clock net $net_name of $inst_name is gone"
+# Each SRAM goes back on its gate, and the gate is hung on the register tree
+# beside a leaf buffer near it: on the leaf net, or on the net that feeds the
+# leaf buffer, whichever brings the SRAM nearer the registers' mean arrival
+# at every corner. On a leaf net the SRAM lags the registers by the gate's
+# own delay, 40 to 70 ps at SS, and hold repair at the SRAM inputs then took
+# 5,000 buffers more. Taps are held near the gate, because a gate hung far
+# along an upper tree net slowed the hundreds of registers below that net.
+# The gate is sized for the 25 fF of the SRAM clock pin.
+proc register_tree_leaves { clock } {
+  set leaves {}
+  set register_clock [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] ni $::env(CTS_BUF_LIST) } {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if { $output == "NULL" || [$output getNet] == "NULL" || [[$output getNet] getSigType] != "CLOCK" } {
+      continue
+    }
+    set leaf 0
+    foreach load [[$output getNet] getITerms] {
+      set key [[[$load getInst] getMaster] getName]/[[$load getMTerm] getName]
+      if { ![dict exists $register_clock $key] } {
+        set lib_pin [get_lib_pins -quiet $key]
+        dict set register_clock $key [expr { $lib_pin != "" && [get_property [lindex $lib_pin 0] is_register_clock] }]
+      }
+      if { [dict get $register_clock $key] } {
+        set leaf 1
+        break
+      }
+    }
+    if { $leaf && [clock_port [$inst findITerm A]] == $clock } {
+      lappend leaves $inst
+    }
   }
-  [[$block findInst $inst_name] findITerm $pin_name] connect $net
+  return $leaves
+}
+
+proc distance { inst_a inst_b } {
+  lassign [$inst_a getLocation] xa ya
+  lassign [$inst_b getLocation] xb yb
+  return [expr { abs($xa - $xb) + abs($ya - $yb) }]
+}
+
+# on the nearest leaf net first
+set leaves [dict create]
+foreach entry $::sram_clock_gates {
+  set clock [dict get $entry clock]
+  set gate [$block findInst [dict get $entry gate]]
+  [[$block findInst [dict get $entry sram]] findITerm [dict get $entry pin]] connect \
+    [$block findNet [dict get $entry gated_net]]
+  if { ![dict exists $leaves $clock] } {
+    dict set leaves $clock [register_tree_leaves $clock]
+  }
+  set nearest ""
+  foreach leaf [dict get $leaves $clock] {
+    if { $nearest == "" || [distance $leaf $gate] < [distance $nearest $gate] } {
+      set nearest $leaf
+    }
+  }
+  if { $nearest == "" } {
+    utl::error FLW 957 "post_cts: no register tree leaf of $clock for [dict get $entry gate]"
+  }
+  [$gate findITerm CLK] connect [[$nearest getFirstOutput] getNet]
+}
+estimate_parasitics -placement
+
+# the smallest gate that meets the slew target at every corner
+set unsized $::sram_clock_gates
+foreach cell $::env(FLOW_SRAM_GATE_CELLS) {
+  foreach entry $unsized {
+    [$block findInst [dict get $entry gate]] swapMaster [[ord::get_db] findMaster $cell]
+  }
+  set remaining {}
+  foreach entry $unsized {
+    if { [get_property [get_pins [dict get $entry sram]/[dict get $entry pin]] slew_max_rise] > $::env(FLOW_SRAM_CLOCK_SLEW) } {
+      lappend remaining $entry
+    }
+  }
+  set unsized $remaining
+}
+if { [llength $unsized] > 0 } {
+  utl::warn FLW 956 "post_cts: [llength $unsized] SRAM clock pins stay above $::env(FLOW_SRAM_CLOCK_SLEW) ps of slew"
+}
+
+# then on the tap nearest the mean
+set radius [expr { $::env(FLOW_SRAM_LEAF_RADIUS) * [$block getDbUnitsPerMicron] }]
+set means [dict create]
+foreach entry $::sram_clock_gates {
+  set clock [dict get $entry clock]
+  if { ![dict exists $means $clock] } {
+    dict set means $clock [register_means $clock]
+  }
+  set gate [$block findInst [dict get $entry gate]]
+  set gate_in [pin_arrivals [get_pins [dict get $entry gate]/CLK] $clock]
+  set sram_in [pin_arrivals [get_pins [dict get $entry sram]/[dict get $entry pin]] $clock]
+  set best ""
+  set best_offset 1e9
+  foreach leaf [dict get $leaves $clock] {
+    if { [distance $leaf $gate] > $radius } {
+      continue
+    }
+    foreach iterm [$leaf getITerms] {
+      if { [$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] != "CLOCK" } {
+        continue
+      }
+      set tap [pin_arrivals [get_pins [$leaf getName]/[[$iterm getMTerm] getName]] $clock]
+      set offset 0.0
+      dict for { corner mean } [dict get $means $clock] {
+        set predicted [expr { [dict get $tap $corner] + [dict get $sram_in $corner] - [dict get $gate_in $corner] }]
+        set offset [expr { max($offset, abs($predicted - $mean)) }]
+      }
+      if { $offset < $best_offset } {
+        set best [$iterm getNet]
+        set best_offset $offset
+      }
+    }
+  }
+  if { $best != "" } {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $best
+  }
+}
+estimate_parasitics -placement
+
+foreach entry $::sram_clock_gates {
+  set clock [dict get $entry clock]
+  set sram_pin [get_pins [dict get $entry sram]/[dict get $entry pin]]
+  set offsets {}
+  dict for { corner time } [pin_arrivals $sram_pin $clock] {
+    lappend offsets [format "%s %+.1f ps" $corner [expr { $time - [dict get $means $clock $corner] }]]
+  }
+  set gate [$block findInst [dict get $entry gate]]
+  utl::info FLW 951 [format "%s: %s on %s, slew %.1f ps, against the register mean %s" \
+    [dict get $entry sram] [[$gate getMaster] getName] [[[$gate findITerm CLK] getNet] getName] \
+    [get_property $sram_pin slew_max_rise] [join $offsets ", "]]
 }
 
 # ============================================================================
@@ -49,7 +178,6 @@ proc pin_corner_offsets { offsets pin } {
   return $values
 }
 
-set dbu [$block getDbUnitsPerMicron]
 set added 0
 set moved 0
 for { set round 1 } { $round <= 3 } { incr round } {
