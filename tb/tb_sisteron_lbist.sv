@@ -1199,7 +1199,7 @@ module tb_sisteron_lbist;
     check_register(REG_ECC_INJECT, value);
 
     inverted = 0;
-    if (row < case_length) begin
+    if (row < case_length && slice < SLICES) begin
       if (bit_a <= 71)
         inverted++;
       if (double_error && bit_b <= 71)
@@ -1283,6 +1283,9 @@ module tb_sisteron_lbist;
     ecc_segment("double error in data and check bits", 10, 5, 40, 66, 1);
     ecc_segment("double with one bit above 71", 20, 2, 9, 120, 1);
     ecc_segment("error in a row above L", 40, 1, 12, 13, 1);
+    ecc_segment("error in row 65, above L", 65, 4, 12, 13, 1);
+    ecc_segment("error in row 130, above L", 130, 6, 20, 0, 0);
+    ecc_segment("error in slice 11, beyond the last slice", 3, 11, 12, 0, 0);
     write_register(REG_ECC_INJECT, '0);
     check_register(REG_ECC_INJECT, '0);
     armed_segment("no injection", case_expect);
@@ -1455,6 +1458,10 @@ module tb_sisteron_lbist;
     bench_segment_pair("L = 2, N = 3, I = 1", 2, 3, 1);
     bench_segment_pair("L = 16, N = 5, I = 2", 16, 5, 2);
     bench_segment_pair("L = 16, N = 3, I = 4", 16, 3, 4);
+
+    // Interval bits 4 to 6, and every seed row
+    bench_segment_pair("L = 2, N = 128, I = 113", 2, 128, 113);
+    bench_segment_pair("L = 1, N = 128, I = 1", 1, 128, 1);
   endtask
 
   // --------------------------------------------------------------------------
