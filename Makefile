@@ -32,7 +32,7 @@ $(SETUP_MK): flow/setup/generate_setup.py
 # The platform overwrites DONT_USE_CELLS, so the generated lists are given on
 # the command line. Synthesis gets the stricter one.
 setup_value   = $(shell sed -n 's/^export $(1) *= *//p' $(SETUP_MK))
-ORFS          = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS          = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                 DESIGN_JSON=$(DESIGN_JSON)
 RTL_FILES     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FLOORPLAN_HOOKS = flow/scripts/outline.tcl flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
@@ -118,7 +118,7 @@ include flow/backend.mk
 # ============================================================================
 # Reference model and generated cases
 # ============================================================================
-.PHONY: model-check cases sources place-gp place-checks place-checks-cases early ci
+.PHONY: model-check cases sources place-checks place-checks-cases early ci
 
 model-check:
 	python3 model/test_model.py
@@ -131,7 +131,7 @@ cases:
 # Sign-off of the sources: lock, design, bench and mutants
 # ============================================================================
 SIGNOFF_CONFIG = signoff/sisteron_lbist.toml
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 6
 
 sources:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
@@ -140,20 +140,24 @@ sources:
 # ============================================================================
 # Flow checks on the placed design, as CI runs them
 # ============================================================================
-place-gp: $(RESULTS)/3_3_place_gp.odb
-
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_HOOKS) flow/config.mk
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
-	  DONT_USE_CELLS='$(call setup_value,FLOW_DONT_USE_CELLS)'
-
 # Unconstrained endpoints, names that match nothing, illegal macros and
 # unconnected supplies, on the globally placed database
-PLACE_CHECK_SDC ?= $(SDC_FILE)
-place-checks: $(RESULTS)/3_3_place_gp.odb flow/scripts/place_checks.tcl scripts/place_checks.py
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_checks.tcl RUN_LOG_NAME_STEM=3_3_place_checks \
+PLACE_CHECK_SDC  ?= $(SDC_FILE)
+PLACE_CHECK_STEM ?= 3_3_place_checks
+PLACE_CHECK_LOG  ?= $(FLOW_WORK)/place_checks.log
+place-checks: $(RESULTS)/3_place.odb flow/scripts/place_checks.tcl scripts/place_checks.py
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_checks.tcl RUN_LOG_NAME_STEM=$(PLACE_CHECK_STEM) \
 	  PLACE_CHECK_SDC=$(PLACE_CHECK_SDC) DONT_USE_CELLS='$(call setup_value,FLOW_DONT_USE_CELLS)' \
-	  > $(FLOW_WORK)/place_checks.log 2>&1 || { tail -20 $(FLOW_WORK)/place_checks.log; exit 1; }
-	python3 scripts/place_checks.py $(FLOW_WORK)/place_checks.log
+	  > $(PLACE_CHECK_LOG) 2>&1 || { tail -20 $(PLACE_CHECK_LOG); exit 1; }
+	python3 scripts/place_checks.py $(PLACE_CHECK_LOG)
+
+# The place check must fail on constraints that name a missing port
+place-checks-cases: $(RESULTS)/3_place.odb
+	if $(MAKE) --no-print-directory place-checks PLACE_CHECK_STEM=3_3_place_checks_bad \
+	     PLACE_CHECK_LOG=$(FLOW_WORK)/place_checks_bad_run.log \
+	     PLACE_CHECK_SDC=$(CURDIR)/tests/cases/checks/place_bad_name.sdc > $(FLOW_WORK)/place_checks_bad.log 2>&1; \
+	then echo "not caught: place_bad_name.sdc"; exit 1; \
+	else echo "caught: place_bad_name.sdc ($$(grep -m1 '  FAIL' $(FLOW_WORK)/place_checks_bad.log | sed 's/^ *FAIL //'))"; fi
 
 early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(SIGNOFF_CORES) \
@@ -164,10 +168,3 @@ early: $(RESULTS)/3_place.odb
 # ============================================================================
 # The sources and the flow are independent: make -j2 ci runs them side by side.
 ci: model-check sources place-checks place-checks-cases check-floorplan check-floorplan-cases early
-
-# The place check must fail on constraints that name a missing port
-place-checks-cases: $(RESULTS)/3_3_place_gp.odb
-	if $(MAKE) --no-print-directory place-checks \
-	     PLACE_CHECK_SDC=$(CURDIR)/tests/cases/checks/place_bad_name.sdc > $(FLOW_WORK)/place_checks_bad.log 2>&1; \
-	then echo "not caught: place_bad_name.sdc"; exit 1; \
-	else echo "caught: place_bad_name.sdc ($$(grep -m1 '  FAIL' $(FLOW_WORK)/place_checks_bad.log | sed 's/^ *FAIL //'))"; fi
