@@ -188,6 +188,10 @@ module lbist_ring_cdc (
   // clk side: head of the queue
   // ==========================================================================
 
+  // The read pointer that crosses is cleared by the crossing reset at once,
+  // so the ring half never leaves reset against a stale pointer while clk is
+  // stopped. The binary copy keeps its value until the first clk edge of the
+  // reset, where the drop count reads it.
   logic [1:0]   write_gray_clk;
   logic [1:0]   write_bin_clk;
   logic [1:0]   read_bin;
@@ -204,20 +208,29 @@ module lbist_ring_cdc (
   );
 
   assign write_bin_clk = gray2_bin(write_gray_clk);
-  assign read_bin      = gray2_bin(read_gray);
   assign req_data_load = !clk_half_rst && !head_valid && write_gray_clk != read_gray;
   assign req_data      = entry_data[read_bin[0]];
   assign req_valid     = !clk_half_rst && head_valid && !fetch_pending;
 
   always_ff @(posedge clk) begin
     if (clk_half_rst) begin
-      read_gray  <= 2'b00;
+      read_bin   <= 2'd0;
       head_valid <= 1'b0;
     end else if (req_take) begin
-      read_gray  <= gray2_next(read_gray);
+      read_bin   <= read_bin + 2'd1;
       head_valid <= 1'b0;
     end else if (req_data_load) begin
       head_valid <= 1'b1;
+    end
+  end
+
+  // No synchronous clear is needed: nothing is taken while the clk half is
+  // in reset, and its reset always begins with the crossing reset.
+  always_ff @(posedge clk or posedge clk_xing_rst) begin
+    if (clk_xing_rst) begin
+      read_gray <= 2'b00;
+    end else if (req_take) begin
+      read_gray <= gray2_next(read_gray);
     end
   end
 
@@ -240,12 +253,21 @@ module lbist_ring_cdc (
   always_ff @(posedge clk) begin
     if (clk_half_rst) begin
       fetch_pending <= 1'b0;
-      resp_gray     <= 3'd0;
     end else if (req_take && req_fetch) begin
       fetch_pending <= 1'b1;
     end else if (rsp_valid) begin
       fetch_pending <= 1'b0;
-      resp_gray     <= gray3_next(resp_gray);
+    end
+  end
+
+  // Cleared at once by the crossing reset, as the read pointer is
+  always_ff @(posedge clk or posedge clk_xing_rst) begin
+    if (clk_xing_rst) begin
+      resp_gray <= 3'd0;
+    end else if (clk_half_rst) begin
+      resp_gray <= 3'd0;
+    end else if (rsp_valid) begin
+      resp_gray <= gray3_next(resp_gray);
     end
   end
 
