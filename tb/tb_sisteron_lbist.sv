@@ -839,7 +839,8 @@ module tb_sisteron_lbist;
   endtask
 
   // --------------------------------------------------------------------------
-  // reset_ring: ring_rst_n alone in traffic, in a segment and after a write
+  // reset_ring: ring_rst_n alone in traffic, in a segment and after a write,
+  // and a crossing reset with clk stopped
   // --------------------------------------------------------------------------
 
   task automatic ring_reset_pulse(input int edges);
@@ -848,6 +849,57 @@ module tb_sisteron_lbist;
     #(RING_PERIOD_NS / 2.0);
     ring_rst_n = 1'b1;
     u_ring.wait_edges(4);
+  endtask
+
+  // After a crossing reset both queue entries are free, and with clk stopped
+  // they stay held, so of three writes the third is dropped. Each pass starts
+  // the crossing pointers at another position.
+  task automatic stopped_clock_resets();
+    logic [127:0] drops_before;
+    logic [127:0] data;
+    logic         not_ready;
+    logic [7:0]   aux;
+    bit           lost;
+
+    for (int pass = 0; pass < 8; pass++) begin
+      for (int k = 0; k < pass % 4; k++)
+        write_row(236, row_value());
+      check_row(236);
+      read_register(REG_XING_DROP, drops_before);
+      u_ring.drain();
+      u_ring.wait_edges(8);
+
+      stop_clk();
+      if (pass < 4) begin
+        ring_reset_pulse(4);
+      end else begin
+        assert_rst();
+        u_ring.wait_edges(4);
+        rst_n = 1'b1;
+        u_ring.wait_edges(4);
+      end
+      write_row(237, row_value());
+      write_row(238, row_value());
+      u_ring.write_packet(1'b0, 8'd239, row_value());
+      u_ring.drain();
+      u_ring.expect_drops(1);
+      u_ring.wait_edges(4);
+      start_clk();
+      wait_clk(10);
+
+      // No fetch since the reset, so the response buffer is empty
+      u_ring.poll(not_ready, aux, data, lost);
+      if (lost || not_ready !== 1'b1)
+        fail($sformatf("pass %0d: poll %s after a crossing reset with clk stopped", pass,
+                       lost ? "lost" : "answered ready"));
+
+      check_row(237);
+      check_row(238);
+      check_row(239);
+
+      // Every request before the reset was performed, so none is counted
+      check_register(REG_XING_DROP, pass < 4 ? drops_before : '0);
+    end
   endtask
 
   task automatic run_reset_ring();
@@ -914,6 +966,9 @@ module tb_sisteron_lbist;
 
     // A segment after the ring resets
     armed_segment("segment after the ring resets", case_expect);
+
+    // Crossing reset by ring_rst_n alone or by rst_n, with clk stopped
+    stopped_clock_resets();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1512,46 +1567,6 @@ module tb_sisteron_lbist;
   endtask
 
   // --------------------------------------------------------------------------
-  // stopped_reset: a crossing reset while clk is stopped, then ring writes
-  // --------------------------------------------------------------------------
-
-  // After the reset both queue entries are free, and with clk stopped they
-  // stay held, so of three writes the third is dropped. Each pass starts
-  // the crossing pointers at another position.
-  task automatic run_stopped_reset();
-    startup();
-    for (int pass = 0; pass < 8; pass++) begin
-      for (int k = 0; k < pass % 4; k++)
-        write_row(236, row_value());
-      check_row(236);
-      u_ring.drain();
-      u_ring.wait_edges(8);
-
-      stop_clk();
-      if (pass < 4) begin
-        ring_reset_pulse(4);
-      end else begin
-        assert_rst();
-        u_ring.wait_edges(4);
-        rst_n = 1'b1;
-        u_ring.wait_edges(4);
-      end
-      write_row(237, row_value());
-      write_row(238, row_value());
-      u_ring.write_packet(1'b0, 8'd239, row_value());
-      u_ring.drain();
-      u_ring.expect_drops(1);
-      u_ring.wait_edges(4);
-      start_clk();
-      wait_clk(10);
-
-      check_row(237);
-      check_row(238);
-      check_row(239);
-    end
-  endtask
-
-  // --------------------------------------------------------------------------
   // not_armed: requests with nothing armed
   // --------------------------------------------------------------------------
 
@@ -1590,8 +1605,7 @@ module tb_sisteron_lbist;
   initial begin
     #0;
     if (!(test_name inside {"workload", "reset_core", "reset_ring", "first_access", "ring_traffic", "mask_fault",
-                            "ecc", "weights", "stalls", "short_segment", "config_refusal", "not_armed",
-                            "stopped_reset"})) begin
+                            "ecc", "weights", "stalls", "short_segment", "config_refusal", "not_armed"})) begin
       fail($sformatf("unknown run %s", test_name));
       finish_run();
     end
@@ -1609,6 +1623,5 @@ module tb_sisteron_lbist;
   initial begin #0; if (test_name == "short_segment")  begin run_short_segment();  finish_run(); end end
   initial begin #0; if (test_name == "config_refusal") begin run_config_refusal(); finish_run(); end end
   initial begin #0; if (test_name == "not_armed")      begin run_not_armed();      finish_run(); end end
-  initial begin #0; if (test_name == "stopped_reset")  begin run_stopped_reset();  finish_run(); end end
 
 endmodule
