@@ -85,3 +85,8 @@ export FLOW_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 
 export FLOW_SCRIPTS       = $(FLOW_DIR)/scripts
 export SKIP_REPORT_METRICS = 1
+
+# ============================================================================
+# Clock tree to final
+# ============================================================================
+include $(dir $(DESIGN_CONFIG))config_backend.mk
