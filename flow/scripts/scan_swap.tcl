@@ -23,6 +23,17 @@ foreach inst [instances_under [wrapper_instances lbist_reset_sync]] {
   dict set kept [$inst getName] 1
 }
 
+# The ring crossing's clk-side pointers are cleared asynchronously by the
+# crossing reset, so that the ring half never reads a stale pointer while clk
+# is stopped. They stay plain flops outside every chain.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [string first "u_ring_cdc." $name] == 0 && [[$inst getMaster] findMTerm RESETN] != "NULL" } {
+    dict set kept $name 1
+    puts "  kept out of scan: $name ([[$inst getMaster] getName])"
+  }
+}
+
 set swapped 0
 set skipped 0
 set plain 0
@@ -64,4 +75,4 @@ foreach inst [$block getInsts] {
 if { $plain > 0 } {
   utl::error FLW 912 "scan_swap: $plain flops have no scan twin"
 }
-puts "Scan swap: $swapped flops to SDFH, $skipped reset synchroniser flops kept"
+puts "Scan swap: $swapped flops to SDFH, $skipped asynchronous-clear flops kept"
