@@ -273,8 +273,14 @@ view.
 ----------
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
-``lbist_reset_sync`` on their own clock. All other flops use synchronous
-reset, because no ASAP7 scan flop has an asynchronous one. Since a
+``lbist_reset_sync`` on their own clock. Every other flop but five uses
+synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
+five are the ``clk``-side Gray read and response pointers of the ring
+crossing, which the crossing reset clears asynchronously. The ring half
+samples them, and with ``clk`` stopped a synchronous clear would never act,
+so the ring half would read stale pointers after a reset and lose writes.
+These five flops, like the reset synchronisers, stay outside the scan
+chains. Since a
 synchronous reset acts one edge late, every valid, ready and enable output is
 also gated by its domain's in-reset signal, which asserts at once. The effect
 of each reset alone, and the outcome of an access in the first cycles after
