@@ -33,3 +33,15 @@ source [file join $constraints common.sdc]
 # period bounds it instead, and hold is not checked on a static input.
 set_max_delay -ignore_clock_latency $ring_clk_period -from [get_ports scan_mode]
 set_false_path -hold -from [get_ports scan_mode]
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+# Both sign-off modes hold scan_en by case analysis (0 in func, 1 in shift), so
+# it never switches at the functional clock. Timed here at half the functional
+# period into 8,300 scan-enable pins, its buffer tree bound every ring_clk
+# register and cost the clock tree stage 80 ps of setup. Half the 10 ns shift
+# period bounds it instead, and hold is not checked on an input that only
+# changes between shift and capture.
+set_max_delay -ignore_clock_latency 5000 -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
