@@ -168,3 +168,30 @@ early: $(RESULTS)/3_place.odb
 # ============================================================================
 # The sources and the flow are independent: make -j2 ci runs them side by side.
 ci: model-check sources place-checks place-checks-cases check-floorplan check-floorplan-cases early
+
+# ============================================================================
+# Whole sign-off: every stage to GDS, the signoff command and own scripts
+# ============================================================================
+.PHONY: signoff own-checks
+
+FINAL_ODB     ?= $(RESULTS)/6_final.odb
+FINAL_NETLIST ?= $(RESULTS)/6_final.v
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory own-checks
+
+# Each script runs even when one before it fails, and the target fails if any did.
+own-checks:
+	@failed=""; \
+	run() { echo "=== $$1"; shift; "$$@" || failed="$$failed $$name"; }; \
+	name=four_state_rtl;     run "$$name" scripts/four_state_reset.sh; \
+	name=four_state_netlist; run "$$name" scripts/four_state_reset.sh $(FINAL_NETLIST); \
+	name=scan_shift;         run "$$name" python3 scripts/scan_shift_sim.py $(FINAL_ODB) --chains $(REPORTS)/scan_chains.txt; \
+	name=slvt_share;         run "$$name" python3 scripts/slvt_share.py $(FINAL_ODB); \
+	name=rc_correlation;     run "$$name" env ODB=$(FINAL_ODB) LAYER_RC=$(SETUP_DIR)/layer_rc.tcl \
+	                           openroad -no_init -exit -threads 4 scripts/rc_correlation.tcl; \
+	name=slack_correlation;  run "$$name" python3 scripts/slack_correlation.py; \
+	name=port_clock;         run "$$name" env ODB=$(FINAL_ODB) openroad -no_init -exit -threads 4 scripts/port_clock_report.tcl; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
