@@ -10,11 +10,13 @@ VIEW_VARIANT    ?= eco
 VIEW_RESULTS     = $(patsubst %/base,%/$(VIEW_VARIANT),$(RESULTS))
 VIEW_SDC        ?= $(CURDIR)/constraints/func.sdc
 
-BACKEND_UTIL     = flow/scripts/backend_util.tcl flow/scripts/flow_util.tcl
-CTS_HOOKS        = flow/scripts/cts.tcl flow/scripts/post_cts.tcl $(BACKEND_UTIL)
-GRT_HOOKS        = flow/scripts/global_route.tcl flow/scripts/post_global_route.tcl $(BACKEND_UTIL)
+# A stage is rebuilt when its own hooks change. The shared procedures and
+# the settings are left out, so that a report change does not rebuild the
+# tree: 'make flow-step STEP=...' runs any one step again.
+CTS_HOOKS        = flow/scripts/cts.tcl flow/scripts/post_cts.tcl
+GRT_HOOKS        = flow/scripts/global_route.tcl flow/scripts/post_global_route.tcl
 DRT_HOOKS        = flow/scripts/detail_route.tcl
-FINAL_HOOKS      = flow/scripts/final.tcl flow/scripts/final_checks.tcl flow/scripts/backend_util.tcl
+FINAL_HOOKS      = flow/scripts/final.tcl flow/scripts/final_checks.tcl
 
 .PHONY: cts grt route final gds eco views signoff-run
 
@@ -56,7 +58,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # variant, whose final report and GDS then come from the stock steps.
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/scripts/eco.tcl $(FINAL_HOOKS)
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/scripts/eco.tcl
 	$(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  FLOW_ECO_SOURCE=$(RESULTS) FLOW_ECO_SOURCE_REPORTS=$(REPORTS) $(BACKEND_DONT_USE)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds $(BACKEND_DONT_USE)

@@ -6,6 +6,10 @@
 # finds the constraints under a name of its own.
 export FLOW_SDC_FILE         := $(SDC_FILE)
 
+# Inputs that the sign-off modes hold by case analysis, and the flow SDC
+# leaves free. Stage reports give slack with them held low as well.
+export FLOW_TEST_PORTS       ?= scan_mode scan_en
+
 # ============================================================================
 # Clock tree
 # ============================================================================
@@ -34,7 +38,12 @@ export FLOW_HOLD_MARGIN       = 10
 # ============================================================================
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/scripts/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/post_global_route.tcl
-export FLOW_GRT_LAYER_ADJUSTMENT ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# With the kit's 0.25 on every layer, the router filled M2 and M3 (31% and
+# 37%, M2 at 100% over much of the south band and M3 between the SRAMs)
+# and left M5 to M7 at 11%, 20% and 1%. M2 also carries the cell pin
+# access, so it keeps half its tracks, and longer routes go up. M7 already
+# loses a third of its tracks to the reservation.
+export FLOW_GRT_LAYER_ADJUSTMENT ?= M2 0.5 M3 0.35 M4 0.25 M5 0.15 M6 0.1 M7 0.1
 
 # ============================================================================
 # Detailed route and fill

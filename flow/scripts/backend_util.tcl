@@ -126,17 +126,21 @@ proc report_port_spread { clock pins { channel stdout } } {
 }
 
 # Worst and total slack of each corner, into REPORTS_DIR/STAGE_timing.rpt,
-# with the worst paths beside it
+# with the worst paths beside it. A second set of lines holds the test
+# inputs low, as the functional sign-off mode does, because the flow SDC
+# leaves them free.
 proc report_stage_timing { stage } {
   set report $::env(REPORTS_DIR)/${stage}_timing.rpt
   set channel [open $report w]
-  foreach name [sta::scenes] {
-    set scene [sta::find_scene $name]
-    puts $channel [format "%-6s setup WNS %8.1f ps  TNS %10.1f ps   hold WNS %8.1f ps  TNS %10.1f ps" $name \
-      [expr { 1e12 * [sta::worst_slack_scene $scene max] }] \
-      [expr { 1e12 * [sta::total_negative_slack_scene_cmd $scene max] }] \
-      [expr { 1e12 * [sta::worst_slack_scene $scene min] }] \
-      [expr { 1e12 * [sta::total_negative_slack_scene_cmd $scene min] }]]
+  write_slack_lines $channel ""
+  set test_ports {}
+  if { [info exists ::env(FLOW_TEST_PORTS)] } {
+    set test_ports [get_ports -quiet $::env(FLOW_TEST_PORTS)]
+  }
+  if { [llength $test_ports] > 0 } {
+    set_case_analysis 0 $test_ports
+    write_slack_lines $channel " (test inputs low)"
+    unset_case_analysis $test_ports
   }
   close $channel
   puts [string trim [exec cat $report]]
@@ -145,5 +149,16 @@ proc report_stage_timing { stage } {
       -fields { slew cap fanout } -digits 1 > $::env(REPORTS_DIR)/${stage}_setup_$name.rpt
     report_checks -path_delay min -scenes $name -group_path_count 10 -format full_clock_expanded \
       -fields { slew cap fanout } -digits 1 > $::env(REPORTS_DIR)/${stage}_hold_$name.rpt
+  }
+}
+
+proc write_slack_lines { channel label } {
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    puts $channel [format "%-6s setup WNS %8.1f ps  TNS %10.1f ps   hold WNS %8.1f ps  TNS %10.1f ps%s" $name \
+      [expr { 1e12 * [sta::worst_slack_scene $scene max] }] \
+      [expr { 1e12 * [sta::total_negative_slack_scene_cmd $scene max] }] \
+      [expr { 1e12 * [sta::worst_slack_scene $scene min] }] \
+      [expr { 1e12 * [sta::total_negative_slack_scene_cmd $scene min] }] $label]
   }
 }

@@ -6,6 +6,7 @@ source $::env(FLOW_SCRIPTS)/flow_util.tcl
 source $::env(FLOW_SCRIPTS)/backend_util.tcl
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # ============================================================================
 # SRAM clock gates
@@ -96,7 +97,7 @@ if { [llength $unsized] > 0 } {
 }
 
 # then on the tap nearest the mean
-set radius [expr { $::env(FLOW_SRAM_LEAF_RADIUS) * [$block getDbUnitsPerMicron] }]
+set radius [expr { $::env(FLOW_SRAM_LEAF_RADIUS) * $dbu }]
 set means [dict create]
 foreach entry $::sram_clock_gates {
   set clock [dict get $entry clock]
@@ -160,95 +161,100 @@ estimate_parasitics -placement
 # Port registers
 # ============================================================================
 # Sign-off holds the registers at the ports within a window about their
-# clock's mean arrival at every corner. Those outside a tighter window are
-# moved: an early one gets a buffer of its own, a late one is hung one buffer
-# higher up its branch.
+# clock's mean arrival at every corner. The tree holds them within about
+# 25 ps of it. A leaf net whose port registers still come early gets a delay
+# buffer in front of them, which is kept only where it brings them inside
+# the window at every corner. Late registers are reported, since moving
+# them one level up the tree overshot by 50 ps and more.
 set window $::env(FLOW_PORT_SKEW_WINDOW)
 set delay_cell [lindex $::env(CTS_BUF_LIST) 0]
 set port_pins [port_register_pins $::env(FLOW_PORT_PATTERNS)]
 utl::info FLW 952 "Port registers: [llength $port_pins]"
 
-proc pin_corner_offsets { offsets pin } {
-  set values {}
-  dict for { corner entry } $offsets {
-    if { [dict exists $entry offsets $pin] } {
-      lappend values [dict get $entry offsets $pin]
+# worst offsets of each port register over the corners, as {pin {low high}}
+proc port_offset_range { clocks pins } {
+  set range [dict create]
+  foreach clock $clocks {
+    dict for { corner entry } [port_offsets $clock $pins] {
+      dict for { pin offset } [dict get $entry offsets] {
+        if { [dict exists $range $pin] } {
+          lassign [dict get $range $pin] low high
+          dict set range $pin [list [expr { min($low, $offset) }] [expr { max($high, $offset) }]]
+        } else {
+          dict set range $pin [list $offset $offset]
+        }
+      }
     }
   }
-  return $values
+  return $range
 }
 
-set added 0
-set moved 0
-for { set round 1 } { $round <= 3 } { incr round } {
-  set early [dict create]
-  set late {}
-  puts "Port register arrival, round $round"
-  foreach clock [all_clocks] {
-    set offsets [port_offsets [get_name $clock] $port_pins]
-    report_port_spread [get_name $clock] $port_pins
-    foreach pin $port_pins {
-      set values [pin_corner_offsets $offsets $pin]
-      if { [llength $values] == 0 } {
-        continue
-      }
-      set iterm [sta::sta_to_db_pin $pin]
-      if { [tcl::mathfunc::max {*}$values] > $window } {
-        lappend late $iterm
-      } elseif { [tcl::mathfunc::min {*}$values] < -$window } {
-        dict lappend early [[$iterm getNet] getName] [list $iterm $pin]
-      }
-    }
+set clocks [lmap clock [all_clocks] { get_name $clock }]
+puts "Port register arrival after the tree"
+foreach clock $clocks {
+  report_port_spread $clock $port_pins
+}
+set early [dict create]
+dict for { pin range } [port_offset_range $clocks $port_pins] {
+  if { [lindex $range 0] < -$window } {
+    dict lappend early [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
   }
-  if { [dict size $early] == 0 && [llength $late] == 0 } {
-    break
+}
+set delays [dict create]
+dict for { net_name pins } $early {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] inst_x inst_y
+    set x [expr { $x + $inst_x }]
+    set y [expr { $y + $inst_y }]
   }
-
-  # Early registers on one leaf net share one delay buffer
-  dict for { net_name members } $early {
-    set x 0.0
-    set y 0.0
-    set pins {}
-    foreach member $members {
-      lassign $member iterm pin
-      lassign [[$iterm getInst] getLocation] inst_x inst_y
-      set x [expr { $x + $inst_x }]
-      set y [expr { $y + $inst_y }]
-      lappend pins $pin
-    }
-    set count [llength $members]
-    insert_buffer -buffer_cell $delay_cell -load_pins $pins \
-      -location [list [expr { $x / $count / $dbu }] [expr { $y / $count / $dbu }]] \
-      -buffer_name port_clock_delay_$added -net_name port_clock_delay_net_$added
-    incr added
-  }
-
-  # Late registers move to the input net of the buffer that drives them
-  foreach iterm $late {
-    set driver [[$iterm getNet] getFirstOutput]
-    if { $driver == "NULL" } {
-      continue
-    }
-    set driver_cell [get_lib_cells -quiet */[[[$driver getInst] getMaster] getName]]
-    if { $driver_cell == "" || ![get_property [lindex $driver_cell 0] is_buffer] } {
-      continue
-    }
-    set input_net "NULL"
-    foreach candidate [[$driver getInst] getITerms] {
-      if { [$candidate isInputSignal] } {
-        set input_net [$candidate getNet]
-      }
-    }
-    if { $input_net == "NULL" } {
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $input_net
-    incr moved
-  }
+  set count [llength $pins]
+  set name port_clock_delay_[dict size $delays]
+  insert_buffer -buffer_cell $delay_cell -load_pins $pins \
+    -location [list [expr { $x / $count / $dbu }] [expr { $y / $count / $dbu }]] \
+    -buffer_name $name -net_name ${name}_net
+  # The tool appends a number to the names given, so the buffer is found
+  # as the new driver of the registers.
+  set buffer [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+  dict set delays [$buffer getName] $pins
+}
+if { [dict size $delays] > 0 } {
   estimate_parasitics -placement
+  set range [port_offset_range $clocks $port_pins]
+  set undone {}
+  dict for { name pins } $delays {
+    foreach pin $pins {
+      lassign [dict get $range $pin] low high
+      if { $low < -$window || $high > $window } {
+        lappend undone $name
+        break
+      }
+    }
+  }
+  # remove_buffers with no argument, or a name that matches nothing, takes
+  # out every buffer, the clock tree too
+  foreach name $undone {
+    set cell [get_cells -quiet $name]
+    if { [llength $cell] != 1 } {
+      utl::error FLW 959 "post_cts: delay buffer $name not found"
+    }
+    remove_buffers $cell
+  }
+  if { [llength $undone] > 0 } {
+    estimate_parasitics -placement
+  }
+  utl::info FLW 953 "Port register delay buffers: [dict size $delays] tried, [expr { [dict size $delays] - [llength $undone] }] kept"
 }
-utl::info FLW 953 "Port register balance: $added delay buffers, $moved registers moved up"
+set late 0
+dict for { pin range } [port_offset_range $clocks $port_pins] {
+  if { [lindex $range 1] > $window } {
+    incr late
+  }
+}
+if { $late > 0 } {
+  utl::warn FLW 958 "post_cts: $late port registers arrive over $window ps after their clock's mean"
+}
 
 set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
