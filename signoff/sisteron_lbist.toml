@@ -4,6 +4,9 @@
 include = "signoff/sisteron_lbist.limits.toml"
 design  = "design.json"
 
+# 50,000 instances and six SRAMs: each tool gets four times its usual time
+patience = 4
+
 # ----------------------------------------------------------------------------
 # Views from the flow
 # ----------------------------------------------------------------------------
