@@ -128,13 +128,13 @@ cases:
 	python3 model/make_cases.py
 
 # ============================================================================
-# Sign-off of the sources: lock, design, bench and mutants
+# Sign-off of the sources: lock, design, bench, coverage and mutants
 # ============================================================================
 SIGNOFF_CONFIG = signoff/sisteron_lbist.toml
 SIGNOFF_CORES ?= 6
 
 sources:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(BUILD_DIR)/signoff/sources
 
 # ============================================================================

@@ -615,10 +615,26 @@ No correlation run has been made yet, so both figures are open.
 10 RTL freeze
 =============
 
-At RTL freeze the outline (die width and height in um, and
-``die_area_um2``) is fixed from trial synthesis and joins the locked limits.
-RTL freeze has not been declared, so the outline of section 6.1 is an
-estimate.
+RTL freeze is declared at ``NUM_SLICES`` = 8 on the RTL of commit 4a3fa2a.
+The outline below was derived by the floorplan script from the synthesised
+cell area with the scan swap and taps at 52% (run 02 and the main build of
+run 03), and it joins the locked limits.
+
+=====================  ==========================================
+Quantity               Value
+=====================  ==========================================
+Die width              234.360 um
+Die height             119.880 um
+``die_area_um2``       28,095.08
+Core                   232.200 x 116.100 um at (1.080, 2.160) um
+Utilisation            51.98% at the input of global placement
+=====================  ==========================================
+
+The core is exactly 2:1, and the die is 1.955:1 because the core's top edge
+must lie on the M4 track grid so that the SRAMs stand flush against it with
+their pins on track. Later RTL changes need a reason from a report, a review
+or a failing test, and coverage is part of continuous integration from
+freeze on.
 
 11 Verification
 ===============
