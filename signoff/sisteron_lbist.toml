@@ -84,3 +84,18 @@ reason = "scan flops are swapped after floorplan and stitched after global place
 # ----------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Outline fixed at RTL freeze
+# ----------------------------------------------------------------------------
+[[goal]]
+figure = "die_width_um"
+max = 234.36
+
+[[goal]]
+figure = "die_height_um"
+max = 119.88
+
+[[goal]]
+figure = "die_area_um2"
+max = 28095.1
