@@ -78,10 +78,12 @@ check-floorplan: $(RESULTS)/3_place.odb
 	  --chains $(REPORTS)/scan_chains.txt
 
 PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
-flow-picture: $(RESULTS)/3_place.odb
-	echo 'read_db $(RESULTS)/3_place.odb; write_def $(BUILD_DIR)/sisteron_lbist_placed.def' > $(BUILD_DIR)/write_def.tcl
+PICTURE_ODB  ?= $(RESULTS)/3_place.odb
+PICTURE_NAME ?= sisteron_lbist_placed
+flow-picture: $(PICTURE_ODB)
+	echo 'read_db $(PICTURE_ODB); write_def $(BUILD_DIR)/$(PICTURE_NAME).def' > $(BUILD_DIR)/write_def.tcl
 	openroad -no_init -exit $(BUILD_DIR)/write_def.tcl > /dev/null
-	$(PYTHON_EXE) flow/scripts/picture.py $(BUILD_DIR)/sisteron_lbist_placed.def $(BUILD_DIR)/sisteron_lbist_placed.png \
+	$(PYTHON_EXE) flow/scripts/picture.py $(BUILD_DIR)/$(PICTURE_NAME).def $(BUILD_DIR)/$(PICTURE_NAME).png \
 	  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
