@@ -17,7 +17,16 @@ Run   Commit   Stage reached    WNS (ps)  TNS      Hold    Overflow  DRC    Area
 01    6801d4f  synthesis        --        --       --      --        --     5,536
 02a   61b27be  placement, 0.62  +50.5     0        --      --        --     --
 02b   91097da  placement, 0.50  +34.4     0        --      --        --     6,365
+03a   00981dc  global route     -78.5     -77,895  +21.8   0         --     --
+03b   2a728c8  final, GDS       +75.4     0        +19.2   0         0      7,015
+04    2a728c8  sign-off pass    +75.4     0        -6.0    0         0      7,015
 ====  =======  ===============  ========  =======  ======  ========  =====  ==========
 
-``placed.png`` is the layout picture of run 02b, drawn by
-``flow/scripts/picture.py`` (``make flow-picture``).
+Run 03a was the scratch build of the back-end scripts on the placement of
+run 02b, before the scan enable bound; run 03b is the main build on the
+frozen RTL. Hold in run 03b is the flow's figure at SS and in run 04 sign-off's
+worst over all corners (FF).
+
+``placed.png`` (run 02b) and ``routed.png`` (run 03b) are drawn by
+``flow/scripts/picture.py`` (``make flow-picture``, with ``PICTURE_ODB`` set
+to the database).

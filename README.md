@@ -17,35 +17,51 @@ The block is one flat level, `sisteron_lbist`, at `NUM_SLICES` = 8, closed
 at 1.1 GHz on ASAP7 with OpenROAD-flow-scripts. Because it is flat, there is
 no flat-timing script across levels.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The picture shows the placed block (run 02): six SRAMs upright against the
-north edge, the slice columns in the south band above the chain pins, and the
-reserved M7 channels as vertical outlines.
+The picture shows the routed block (run 03): six SRAMs upright against the
+north edge, the slice columns in the south band above the chain pins, the
+reserved M7 channels as vertical outlines, and fill in every free row.
+
+## State
+
+RTL is frozen at `NUM_SLICES` = 8 (commit 4a3fa2a) with a die of 234.36 x
+119.88 um. The block has been routed and judged once by the whole set of
+`signoff` checks, run in three groups side by side (run 04). It is **not
+signed off**: hold at FF misses by 6 ps, 117 pins miss the slew limit, and
+two correlation figures of the project's own scripts miss their targets.
+Each open item stands in `signoff/pending` with its figure. The level is
+flat, so there is no flat-timing script across levels.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
 figure, the run and commit that produced it, and whether it is closed.
+Figures that rest on the typical-only fakeram views (power, IR drop, SRAM
+paths) are estimates.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup at SS, 0.909 ns | WNS >= 0 at sign-off | +34.4 ps placed, ideal clocks, flow SDC | run 02, 91097da | open: no routed sign-off yet |
-| Hold at SS and FF | >= 0 | not measured | -- | open |
-| Segment of 128 patterns | <= 34,000 cycles | 33,449 | bench workload, 4b29bca | closed (RTL) |
-| Instances | about 50,000 | 39,315 synthesised, 45,050 placed with taps | runs 01 and 02 | open: final count after routing |
-| Starting utilisation | 52% | 51.98% at global placement input | run 02, 91097da | met |
-| Outline | 2:1 | core 232.2 x 116.1 um, die 234.36 x 119.88 um | run 02, 91097da | met (core) |
-| Block scan chains | <= 400 flops | 32 chains, longest 297 | run 02, 91097da | met at placement |
-| SLVT share | <= 28% of cells | 0.05% placed | run 02, 91097da | open: final netlist |
-| Static IR drop | <= 3% per rail | not measured | -- | open |
-| RC correlation, M2 to M7 | within 5% | not measured | -- | open |
-| Slack correlation, 95th pct of 2,000 worst | within 30 ps | not measured | -- | open |
-| Line and branch coverage | >= 90% | 99.3% lines, 98.7% branches | signoff coverage, ef3a85f | met |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | signoff mutants, ef3a85f | met |
+| Setup at SS, 0.909 ns, func | >= 0 | +75.4 ps signed-off | run 04, 2a728c8 | met |
+| Setup in shift, 10 ns | >= 0 | +4,574.7 ps | run 04, 2a728c8 | met |
+| Hold at SS and FF | >= 0 | +18.4 ps SS, -6.0 ps FF (6 endpoints) | run 04, 2a728c8 | open |
+| Slew, capacitance, fanout | Liberty limits | 117 pins over 0.32 ns at SS, worst 0.406 ns | run 04, 2a728c8 | open |
+| Port-register clock spread | within 45 ps of the mean | 24.6 ps | run 04, 2a728c8 | met |
+| Segment of 128 patterns | <= 34,000 cycles | 33,449 | bench workload, 4a3fa2a | met |
+| Instances | about 50,000 | 53,193 without fill (48,065 cells, 5,122 taps, 6 SRAMs) | run 03, 2a728c8 | met |
+| Starting utilisation | 52% | 51.98% at global placement input | run 03, 2a728c8 | met |
+| Outline | 2:1 | core 232.2 x 116.1 um, die 234.36 x 119.88 um | run 03, 2a728c8 | met (core) |
+| Block scan chains | <= 400 flops | 32 chains, longest 297, all flushed | run 04, 2a728c8 | met |
+| SLVT share | <= 28% of cells | 0.37% | run 04, 2a728c8 | met |
+| Signals on M1 to M7, M7 third kept free | no signal in the channels | 0 signal shapes in 25 channels | run 03, 2a728c8 | met |
+| Static IR drop | <= 3% per rail | 1.41% (estimate) | run 04, 2a728c8 | met |
+| DRC, LVS, routing | no marker | 0 markers, LVS clean | run 04, 2a728c8 | met |
+| RC correlation, M2 to M7 | within 5% | R within 4.1%, C up to 12.2% over | run 04, 2a728c8 | open |
+| Slack correlation, 95th pct of 2,000 worst | within 30 ps | 33.8 ps | run 04, 2a728c8 | open |
+| Line and branch coverage | >= 90% | 99.3% lines, 98.8% branches | run 04, 4a3fa2a | met |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | run 04, 4a3fa2a | met |
 
-Open items stand in `signoff/pending` with their reasons. The design is not
-signed off: only a whole `signoff` run that ends in SIGNOFF PASS signs it off.
+Only a whole `signoff` run that ends in SIGNOFF PASS signs the block off.
 
 ## Using the repository
 
@@ -55,6 +71,7 @@ signed off: only a whole `signoff` run that ends in SIGNOFF PASS signs it off.
 | `make synth`, `make floorplan`, `make place` | flow stages; each saves its database under `build/flow/` |
 | `make cts`, `make route`, `make final`, `make gds`, `make eco`, `make views` | back-end stages, the routed-database ECO and the hand-off views |
 | `make cases` | regenerates the bench's configuration and expectation files from the reference model |
+| `make signoff` | every stage to GDS, the whole `signoff` run and the project's own scripts (`make own-checks`: four-state reset, scan shift through every chain, SLVT share, RC and slack correlation, port-register clock report) |
 
 `build/` holds every generated file and is never committed.
 
