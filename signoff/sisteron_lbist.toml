@@ -10,10 +10,14 @@ patience = 4
 # ----------------------------------------------------------------------------
 # Views from the flow
 # ----------------------------------------------------------------------------
+# The routed database of the main build, or of the ECO on it (-D variant=eco)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/asap7/sisteron_lbist/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/sisteron_lbist/base/6_final.odb"
-gds   = "build/flow/results/asap7/sisteron_lbist/base/6_final.gds"
+odb   = "build/flow/results/asap7/sisteron_lbist/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/sisteron_lbist/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
