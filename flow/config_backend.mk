@@ -22,7 +22,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The SRAM clock gates are sized for the 25 fF of the SRAM clock pin: the
 # wrapper's ICGx1 gives 235 ps of slew at SS, and sign-off allows 60 ps at
 # TT. Holding 60 ps at the slowest corner leaves TT well inside that.
-export FLOW_SRAM_GATE_CELLS   = ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+export FLOW_SRAM_GATE_CELLS   = ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L \
+                                ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
 export FLOW_SRAM_CLOCK_SLEW   = 60
 export FLOW_SRAM_LEAF_RADIUS  = 30
 

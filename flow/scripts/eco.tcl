@@ -130,7 +130,7 @@ if { $unrouted > 0 } {
     detailed_route {*}$route_args
   }
 } else {
-  close [open $::env(REPORTS_DIR)/5_route_drc.rpt w]
+  file copy -force $::env(FLOW_ECO_SOURCE_REPORTS)/5_route_drc.rpt $::env(REPORTS_DIR)/5_route_drc.rpt
 }
 global_connect
 
