@@ -99,3 +99,9 @@ No.   Failing case                                  Severity     Fix, or reason 
 Every finding except 11 changed the plan. Findings 1 to 5, 8, 9 and 12 are
 covered by named runs of the testbench, and findings 6, 7, 10 and 11 by flow
 and sign-off runs whose figures are kept in runs/.
+
+All twelve bench runs pass. Of the flow findings, 11 is answered by run 01
+(39,315 synthesised cells at S = 8), 6 by run 02 and the CI floorplan check
+(south band 30.1 um, no halo in it, 51.98% at the input of global
+placement), and 7 and 10 by the sign-off pass of run 04 (SRAM power 18.0 mW
+of 50.7 mW, static drop 1.41%, port-register spread 24.6 ps against 45 ps).
