@@ -443,7 +443,8 @@ Layers      Use
 M1, M2      standard-cell rails
 M5, M6      straps, and a macro grid joining each SRAM's M4 supply
             pins
-M7          vias only, outside the reserved channels
+M7          strap pairs and vias joining M6 to M8, outside the
+            reserved channels
 M8, M9      mesh, with the supplies entering as M9 block pins
 ==========  =========================================================
 
@@ -610,7 +611,11 @@ Clock tree      30 ps    global-route detours and coupling
 Global route    20 ps    detailed route and extraction against estimate
 =============  ========  ===================================================
 
-No correlation run has been made yet, so both figures are open.
+The first correlation run (run 04 in runs/) measured unit R within 4.1% of
+extraction on M2 to M7, but unit C up to 12.2% above it on M3, M4, M5 and
+M7, and a 95th percentile of 33.8 ps between global-route and signed-off
+slack. Both figures are open: the RC table is to be set from the measured C
+and the stage margins from the slack correlation that follows.
 
 10 RTL freeze
 =============
