@@ -176,10 +176,10 @@ ci: model-check sources place-checks place-checks-cases check-floorplan check-fl
 # ============================================================================
 .PHONY: signoff own-checks
 
-FINAL_ODB     ?= $(RESULTS)/6_final.odb
-FINAL_NETLIST ?= $(RESULTS)/6_final.v
+FINAL_ODB     ?= $(ECO_RESULTS)/6_final.odb
+FINAL_NETLIST ?= $(ECO_RESULTS)/6_final.v
 
-signoff: gds
+signoff: eco
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory own-checks
 

@@ -10,9 +10,9 @@ patience = 4
 # ----------------------------------------------------------------------------
 # Views from the flow
 # ----------------------------------------------------------------------------
-# The routed database of the main build, or of the ECO on it (-D variant=eco)
+# The routed database after the ECO, or of the main build (-D variant=base)
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/sisteron_lbist/base/1_2_yosys.v"
