@@ -38,6 +38,9 @@ export FLOW_HOLD_MARGIN       = 10
 # Global route
 # ============================================================================
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/scripts/global_route.tcl
+
+# Slew repair after global routing and in the ECO aims 20% under the limit
+export FLOW_SLEW_MARGIN       = 20
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/post_global_route.tcl
 # With the kit's 0.25 on every layer, the router filled M2 and M3 (31% and
 # 37%, M2 at 100% over much of the south band and M3 between the SRAMs)

@@ -47,7 +47,7 @@ remove_fillers
 global_route -start_incremental
 
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -verbose
+repair_design -slew_margin $::env(FLOW_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) -repair_tns 100 \
   -skip_pin_swap -skip_buffer_removal -skip_buffering -verbose
 repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal -verbose

@@ -2,9 +2,12 @@
 # global_route.tcl  Layer capacity and margins before global routing
 # ============================================================================
 
-# Repair after global routing aims at the stage margins of the set-up
+# Repair after global routing aims at the stage margins of the set-up. Slew
+# is repaired with a margin, because nets that global routing estimated
+# within the limit came out of detailed routing up to 430 ps against 320.
 set ::env(SETUP_SLACK_MARGIN) $::env(FLOW_SETUP_MARGIN_GRT)
 set ::env(HOLD_SLACK_MARGIN) $::env(FLOW_HOLD_MARGIN)
+set ::env(SLEW_MARGIN) $::env(FLOW_SLEW_MARGIN)
 
 # An overflow report left by an earlier run would read as this run's
 file delete {*}[glob -nocomplain $::env(REPORTS_DIR)/congestion*.rpt]
