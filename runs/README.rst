@@ -20,6 +20,7 @@ Run   Commit   Stage reached    WNS (ps)  TNS      Hold    Overflow  DRC    Area
 03a   00981dc  global route     -78.5     -77,895  +21.8   0         --     --
 03b   2a728c8  final, GDS       +75.4     0        +19.2   0         0      7,015
 04    2a728c8  sign-off pass    +75.4     0        -6.0    0         0      7,015
+05    9d17c6c  ECO, sign-off    +74.2     0        +5.4    0         0      7,021
 ====  =======  ===============  ========  =======  ======  ========  =====  ==========
 
 Run 03a was the scratch build of the back-end scripts on the placement of

@@ -27,9 +27,13 @@ reserved M7 channels as vertical outlines, and fill in every free row.
 
 RTL is frozen at `NUM_SLICES` = 8 (commit 4a3fa2a) with a die of 234.36 x
 119.88 um. The block has been routed and judged once by the whole set of
-`signoff` checks, run in three groups side by side (run 04). It is **not
-signed off**: hold at FF misses by 6 ps, 117 pins miss the slew limit, and
-two correlation figures of the project's own scripts miss their targets.
+`signoff` checks, run in three groups side by side (run 04). The scripted ECO
+on the routed database (run 05) then cleared the hold misses and most slew
+misses, and its database was judged again by the timing, placement,
+routing, LVS, equivalence, structure and crossing checks. The block is **not
+signed off**: 14 scan-enable pins miss the slew limit at FF by up to 5.4 ps,
+and two correlation figures of the project's own scripts miss their
+targets.
 Each open item stands in `signoff/pending` with its figure. The level is
 flat, so there is no flat-timing script across levels.
 
@@ -42,17 +46,17 @@ paths) are estimates.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup at SS, 0.909 ns, func | >= 0 | +75.4 ps signed-off | run 04, 2a728c8 | met |
+| Setup at SS, 0.909 ns, func | >= 0 | +74.2 ps signed-off | run 05, 9d17c6c | met |
 | Setup in shift, 10 ns | >= 0 | +4,574.7 ps | run 04, 2a728c8 | met |
-| Hold at SS and FF | >= 0 | +18.4 ps SS, -6.0 ps FF (6 endpoints) | run 04, 2a728c8 | open |
-| Slew, capacitance, fanout | Liberty limits | 117 pins over 0.32 ns at SS, worst 0.406 ns | run 04, 2a728c8 | open |
-| Port-register clock spread | within 45 ps of the mean | 24.6 ps | run 04, 2a728c8 | met |
+| Hold at SS and FF | >= 0 | +27.6 ps SS, +5.4 ps FF after the ECO (-6.0 ps at FF before it) | run 05, 9d17c6c | met |
+| Slew, capacitance, fanout | Liberty limits | 14 pins over 0.32 ns at FF, worst 0.325 ns (117 at SS before the ECO) | run 05, 9d17c6c | open |
+| Port-register clock spread | within 45 ps of the mean | 24.8 ps | run 05, 9d17c6c | met |
 | Segment of 128 patterns | <= 34,000 cycles | 33,449 | bench workload, 4a3fa2a | met |
 | Instances | about 50,000 | 53,193 without fill (48,065 cells, 5,122 taps, 6 SRAMs) | run 03, 2a728c8 | met |
 | Starting utilisation | 52% | 51.98% at global placement input | run 03, 2a728c8 | met |
 | Outline | 2:1 | core 232.2 x 116.1 um, die 234.36 x 119.88 um | run 03, 2a728c8 | met (core) |
-| Block scan chains | <= 400 flops | 32 chains, longest 297, all flushed | run 04, 2a728c8 | met |
-| SLVT share | <= 28% of cells | 0.37% | run 04, 2a728c8 | met |
+| Block scan chains | <= 400 flops | 32 chains, longest 297, all flushed | run 05, 9d17c6c | met |
+| SLVT share | <= 28% of cells | 0.38% | run 05, 9d17c6c | met |
 | Signals on M1 to M7, M7 third kept free | no signal in the channels | 0 signal shapes in 25 channels | run 03, 2a728c8 | met |
 | Static IR drop | <= 3% per rail | 1.41% (estimate) | run 04, 2a728c8 | met |
 | DRC, LVS, routing | no marker | 0 markers, LVS clean | run 04, 2a728c8 | met |
