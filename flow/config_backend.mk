@@ -32,21 +32,26 @@ export FLOW_SRAM_LEAF_RADIUS  = 30
 # routing and repair.
 export FLOW_PORT_PATTERNS    ?= chain_* cg_* hs_* ring_*
 export FLOW_PORT_SKEW_WINDOW  = 30
+
+# Hold is repaired 10 ps past zero after the tree and global routing, for
+# the routed clock and the extraction still to come
 export FLOW_HOLD_MARGIN       = 10
 
 # ============================================================================
 # Global route
 # ============================================================================
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/scripts/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/post_global_route.tcl
 
 # Slew repair after global routing and in the ECO aims 20% under the limit
 export FLOW_SLEW_MARGIN       = 20
-export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/post_global_route.tcl
+
 # With the kit's 0.25 on every layer, the router filled M2 and M3 (31% and
 # 37%, M2 at 100% over much of the south band and M3 between the SRAMs)
 # and left M5 to M7 at 11%, 20% and 1%. M2 also carries the cell pin
 # access, so it keeps half its tracks, and longer routes go up. M7 already
-# loses a third of its tracks to the reservation.
+# loses a third of its tracks to the reservation. With these, M2 demand fell
+# by a quarter, M4 to M6 took it up, and nothing overflowed.
 export FLOW_GRT_LAYER_ADJUSTMENT ?= M2 0.5 M3 0.35 M4 0.25 M5 0.15 M6 0.1 M7 0.1
 
 # ============================================================================
