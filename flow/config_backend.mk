@@ -75,3 +75,4 @@ export FLOW_SIGNOFF_PARASITICS ?= $(BUILD_DIR)/signoff/sisteron_lbist/parasitics
 export TYPICAL_LIB_FILES      = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FLOW_ECO_SETUP_MARGIN  = 5
 export FLOW_ECO_HOLD_MARGIN   = 5
+export FLOW_ECO_SLEW_BUFFER   = BUFx4_ASAP7_75t_L

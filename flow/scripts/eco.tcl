@@ -53,6 +53,44 @@ repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal -verbose
 limit_slvt
 
+# repair_design sees no wire on a net that carries extracted parasitics, so
+# a long, resistive net keeps its slew at the far loads (325 ps against 320
+# on a scan-enable net of 86 loads). Loads still over the limit get a buffer
+# of their own at their centroid, which takes them off the long net. The
+# database escapes the brackets that the report prints bare.
+set slew_report $::env(REPORTS_DIR)/7_eco_slew.rpt
+report_check_types -max_slew -violators > $slew_report
+set far_loads [dict create]
+set handle [open $slew_report r]
+while { [gets $handle line] >= 0 } {
+  if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] } {
+    set iterm [$block findITerm [string map { [ \\[ ] \\] } $name]]
+    if { $iterm != "NULL" && [$iterm getNet] != "NULL" && [$iterm isInputSignal] } {
+      dict set far_loads [[$iterm getNet] getName] $iterm 1
+    }
+  }
+}
+close $handle
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+dict for { net_name iterms } $far_loads {
+  set x 0.0
+  set y 0.0
+  set pins {}
+  foreach iterm [dict keys $iterms] {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    set x [expr { $x + $inst_x }]
+    set y [expr { $y + $inst_y }]
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set count [llength $pins]
+  set index [incr split]
+  insert_buffer -buffer_cell $::env(FLOW_ECO_SLEW_BUFFER) -load_pins $pins \
+    -location [list [expr { $x / $count / $dbu }] [expr { $y / $count / $dbu }]] \
+    -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+}
+utl::info FLW 999 "ECO: [dict size $far_loads] nets with far loads over the slew limit split"
+
 # A threshold-voltage twin has the same footprint and pins, so it keeps its
 # place and its wires.
 proc vt_base { name } {
