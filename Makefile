@@ -190,7 +190,9 @@ signoff: eco
 
 # Each script runs even when one before it fails, and the target fails if any did.
 # The floorplan check gives the utilisation at global placement input, the pin
-# sides, the macros and the M7 reservation of the build.
+# sides, the macros and the M7 reservation of the build. The views step builds
+# the hand-off views, reads them against the sign-off run's tables and shows
+# the view check failing on each bad case.
 own-checks:
 	@failed=""; \
 	run() { echo "=== $$1"; shift; "$$@" || failed="$$failed $$name"; }; \
@@ -205,5 +207,6 @@ own-checks:
 	name=floorplan;          run "$$name" python3 scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb \
 	                           --input-odb $(RESULTS)/3_2_place_iop.odb --setup $(SETUP_MK) --config flow/config.mk \
 	                           --chains $(REPORTS)/scan_chains.txt; \
+	name=views;              run "$$name" $(MAKE) --no-print-directory check-views check-views-cases; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"

@@ -8,7 +8,6 @@ VIEWS_DIR        = $(BUILD_DIR)/views
 VIEW_NAME       ?= sisteron_lbist
 VIEW_VARIANT    ?= eco
 VIEW_RESULTS     = $(patsubst %/base,%/$(VIEW_VARIANT),$(RESULTS))
-VIEW_SDC        ?= $(CURDIR)/constraints/func.sdc
 
 # A stage is rebuilt when its own hooks change. The shared procedures and
 # the settings are left out, so that a report change does not rebuild the
@@ -66,19 +65,63 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/scripts/eco.tcl
 # ============================================================================
 # Hand-off views
 # ============================================================================
-# Each corner's Liberty and SPEF come from an OpenROAD session of its own.
+# Every view comes from the database after the ECO, one OpenROAD session a
+# task: each corner writes its SPEF, raw timing model and port timing without
+# the outside drivers, and times the ports again as sign-off does, in a
+# session of each (with several corners loaded, a model takes the slow
+# corner's figures at the fast one too); each mode writes its SDC, and func
+# also the abstract and the netlists. liberty_patch.py puts the port timing into each model and
+# abstract_cover.py covers the abstract. check-views reads them all.
+VIEW_SCRIPTS = flow/scripts/views.tcl flow/scripts/liberty_patch.py flow/scripts/abstract_cover.py \
+               constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+TECH_LEF     = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 views: $(VIEWS_DIR)/$(VIEW_NAME).lef
 
-$(VIEWS_DIR)/$(VIEW_NAME).lef: $(VIEW_RESULTS)/6_final.gds flow/scripts/views.tcl $(VIEW_SDC)
+$(VIEWS_DIR)/$(VIEW_NAME).lef: $(VIEW_RESULTS)/6_final.gds $(VIEW_SCRIPTS)
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
-	shared=1; for corner in slow typical fast; do \
+	for corner in slow typical fast; do for drivers in 0 1; do \
 	  $(ORFS) run FLOW_VARIANT=$(VIEW_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl \
-	    RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner FLOW_VIEW_SHARED=$$shared \
-	    FLOW_VIEWS_DIR=$(VIEWS_DIR) FLOW_VIEW_SDC=$(VIEW_SDC) $(BACKEND_DONT_USE) || exit 1; \
-	  shared=0; \
+	    RUN_LOG_NAME_STEM=7_views_$${corner}_$$drivers CORNERS=$$corner FLOW_VIEW_TASK=timing \
+	    FLOW_VIEW_DRIVERS=$$drivers FLOW_VIEW_SDC_DIR=$(CURDIR)/constraints FLOW_VIEWS_DIR=$(VIEWS_DIR) \
+	    $(BACKEND_DONT_USE) || exit 1; \
+	done; done
+	for task in func shift; do \
+	  $(ORFS) run FLOW_VARIANT=$(VIEW_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl \
+	    RUN_LOG_NAME_STEM=7_views_$$task CORNERS=slow FLOW_VIEW_TASK=$$task FLOW_VIEW_SDC_DIR=$(CURDIR)/constraints \
+	    FLOW_VIEWS_DIR=$(VIEWS_DIR) $(BACKEND_DONT_USE) || exit 1; \
 	done
+	for corner in SS TT FF; do \
+	  python3 flow/scripts/liberty_patch.py $(VIEWS_DIR)/$(VIEW_NAME)_$${corner}_raw.lib \
+	    $(VIEWS_DIR)/$(VIEW_NAME)_$${corner}_ports.tsv --lef $(VIEWS_DIR)/$(VIEW_NAME)_raw.lef \
+	    --out-dir $(VIEWS_DIR) || exit 1; \
+	done
+	python3 flow/scripts/abstract_cover.py $(VIEWS_DIR)/$(VIEW_NAME)_raw.lef $(TECH_LEF) \
+	  $(VIEWS_DIR)/$(VIEW_NAME)_channels.txt $(VIEWS_DIR)/$(VIEW_NAME).lef
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS_DIR)/$(VIEW_NAME).gds
 	ls -l $(VIEWS_DIR)
+
+# The views against the sign-off run of the same database (make signoff)
+VIEWS_SIGNOFF ?= $(BUILD_DIR)/signoff/sisteron_lbist/timing
+.PHONY: check-views check-views-cases
+check-views: $(VIEWS_DIR)/$(VIEW_NAME).lef
+	PYTHON_EXE=$(PYTHON_EXE) python3 scripts/check_views.py $(VIEWS_DIR) $(VIEWS_SIGNOFF)
+
+# Each bad case, one edited view, must fail the check in its own section and
+# with its own finding
+check-views-cases: $(VIEWS_DIR)/$(VIEW_NAME).lef
+	@rm -rf $(BUILD_DIR)/views_cases && mkdir -p $(BUILD_DIR)/views_cases
+	@passed=0; failed=0; \
+	while read case section words; do \
+	  bad=$(BUILD_DIR)/views_cases/$$case; \
+	  python3 tests/cases/checks/views_bad.py $(VIEWS_DIR) $$bad $$case || { echo "cannot build $$case"; exit 1; }; \
+	  if PYTHON_EXE=$(PYTHON_EXE) python3 scripts/check_views.py $$bad $(VIEWS_SIGNOFF) > $$bad.check 2>&1; \
+	  then echo "not caught: $$case"; failed=$$((failed + 1)); \
+	  elif ! grep "^  FAIL $$section:" $$bad.check | grep -qF -- "$$words"; \
+	  then echo "caught elsewhere: $$case (no '$$words' in $$section)"; failed=$$((failed + 1)); \
+	  else echo "caught: $$case ($$(grep "^  FAIL $$section:" $$bad.check | grep -m1 -F -- "$$words" | sed 's/^ *FAIL //'))"; \
+	    passed=$$((passed + 1)); fi; \
+	done < <(python3 tests/cases/checks/views_bad.py --list); \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # ============================================================================
 # Sign-off

@@ -81,9 +81,10 @@ block's M9 pins takes the rest (specification, section 8).
 |---|---|
 | `make ci` (`make -j2 ci`) | the test command: model self-test, `signoff` on the sources (lock, design, bench, mutants), the flow through placement with its checks, and early sign-off of the placed database |
 | `make synth`, `make floorplan`, `make place` | flow stages; each saves its database under `build/flow/` |
-| `make cts`, `make route`, `make final`, `make gds`, `make eco`, `make views` | back-end stages, the routed-database ECO and the hand-off views |
+| `make cts`, `make route`, `make final`, `make gds`, `make eco` | back-end stages and the routed-database ECO |
+| `make views`, `make check-views`, `make check-views-cases` | the hand-off views of the routed block, their check against the sign-off run in `build/signoff/`, and the check failing on each bad view |
 | `make cases` | regenerates the bench's configuration and expectation files from the reference model |
-| `make signoff` | every stage to GDS, the whole `signoff` run and the project's own scripts (`make own-checks`: four-state reset, scan shift through every chain, SLVT share, RC and slack correlation, port-register clock report); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage to GDS, the whole `signoff` run and the project's own scripts (`make own-checks`: four-state reset, scan shift through every chain, SLVT share, RC and slack correlation, port-register clock report, floorplan, and the hand-off views with their check); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 `build/` holds every generated file and is never committed.
 
