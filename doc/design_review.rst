@@ -152,12 +152,21 @@ No.   Failing case                                  Severity     Fix, or reason 
       17 added a ``clk`` cycle.                                  interface specification states 2 edges    exceeds the stated figure.
                                                                  and that no request is dropped while
                                                                  ``clk`` runs and no segment runs.
+21    The timing model that OpenSTA writes for      medium       The views script times every port from    ``make check-views`` on the release run
+      the hand-off differs from the block's own                  the block's pins at each corner, on the   compares every arc with sign-off's
+      port timing, by up to 95 ps in                             paths that sign-off judges, and puts      timing of its port, after the session
+      clock-to-output and 23 ps in setup and                     those figures into the model              that repeats sign-off has matched every
+      hold, and the abstract's obstructions                      (``liberty_patch.py``). The abstract      port slack; it fails on each of 12 bad
+      hold only the drawn shapes, so a chip                      obstructs M1 to M7 over the whole die     views (``make check-views-cases``).
+      router could pass between them.                            but for the M7 channels and a window
+                                                                 round each pin (integration notes,
+                                                                 section 10).
 ====  ============================================  ===========  ========================================  ========================================
 
 
 Every finding except 11 changed the plan. Findings 1 to 5, 8, 9, 12 to 17
 and 20 are covered by named runs of the testbench, and findings 6, 7, 10, 11,
-18 and 19 by flow and sign-off runs whose figures are kept in runs/.
+18, 19 and 21 by flow and sign-off runs whose figures are kept in runs/.
 
 All twelve bench runs pass. Of the flow findings, 11 is answered by run 01
 (39,315 synthesised cells at S = 8), 6 by run 02 and the CI floorplan check

@@ -52,12 +52,30 @@ Ports                                         Edge                    Layer    O
 3 Clocks
 ========
 
-``clk`` runs at 1.1 GHz and ``ring_clk`` at 200 MHz in ``func``, and they
-are asynchronous to each other. In ``shift`` the chip drives both at
-100 MHz. Neither clock is divided inside the block, so each port receives
-its clock undivided at the boundary. The block's timing assumes a driver no
-stronger than BUFx8 on each clock and BUFx2 on every other input, and a load
-of 5 fF on every output.
+The block has two clock ports and divides neither, so each clock reaches its
+registers undivided from its port. They are listed below.
+
+============  ===================  ==========  ==========  ================================
+Clock port    Source in the chip   ``func``    ``shift``   Relation
+============  ===================  ==========  ==========  ================================
+``clk``       the core's clock     1.1 GHz     100 MHz     asynchronous to ``ring_clk``
+``ring_clk``  the register ring    200 MHz     100 MHz     asynchronous to ``clk``
+============  ===================  ==========  ==========  ================================
+
+Every crossing between the two clocks is synchronised inside the block
+(specification, section 5), so the chip needs no timing between them. The
+block's timing assumes a driver no stronger than BUFx8 on each clock port
+and BUFx2 on every other input, and a load of 5 fF on every output. The
+insertion delay from each clock port to the block's register and SRAM
+clock pins (rising edge, from the Liberty model of the release run) is
+listed below, for balancing the chip's clock tree.
+
+============  ==================  ==================  ==================
+Clock port    SS, min to max      TT, min to max      FF, min to max
+============  ==================  ==================  ==================
+``clk``       176.3 to 258.8 ps   137.8 to 204.8 ps   115.8 to 174.5 ps
+``ring_clk``  91.2 to 139.3 ps    71.4 to 114.8 ps    60.2 to 101.1 ps
+============  ==================  ==================  ==================
 
 4 Resets
 ========
@@ -103,15 +121,55 @@ within its limit of 34,000 cycles if the core answers ``hs_quiesce`` within
 543 cycles (specification, section 2.2). Outside a segment ``cg_en`` is 000,
 and the core's own clock enables must then apply.
 
-6 Scan ports
-============
+6 Scan chains
+=============
 
-The block has 32 scan chains of at most 400 flops, from ``scan_in[k]`` to
-``scan_out[k]``. Chains 30 and 31 hold the ``ring_clk`` flops, and the other
-chains the ``clk`` flops, so no chain crosses a clock. The scan flops have
-an inverting output, so a bit shifted through a chain of odd length comes out
-inverted. ``scan_mode`` is static and ``scan_en`` is the shift enable. In
-``shift`` both are held at 1 and both clocks run at 100 MHz.
+6.1 The core's chains
+---------------------
+
+The block shifts the core's 512 chains over ``chain_si`` and ``chain_so``
+with one programmed length L for all of them (1 to 256, interface
+specification, section 3). A core chain shorter than L must be padded at its
+scan-in end, between ``chain_si[c]`` and the chain's first flop, with L less
+its length of extra scan flops on the core's clock. The pad flops shift with
+the chain and are saved and restored with it, so window N still leaves every
+chain as window 0 found it, and the first bit of each pattern reaches the
+core's flops after the same L shifts on every chain. At L = 256, a chain of
+200 flops takes 56 pad flops. Chains may not be longer than L: their last
+flops would be neither saved nor tested.
+
+6.2 The block's own chains
+--------------------------
+
+The block has 32 scan chains of its own, from ``scan_in[k]`` to
+``scan_out[k]``, each on one clock. Their clocks and lengths in the release
+run are listed below.
+
+=============  ============  ==============  ======================================
+Chains         Clock         Flops each      Scan output
+=============  ============  ==============  ======================================
+0              ``clk``       256             as shifted in (even length)
+1 to 29        ``clk``       257             inverted (odd length)
+30, 31         ``ring_clk``  300             as shifted in (even length)
+=============  ============  ==============  ======================================
+
+The scan flops have an inverting output, so a chain of odd length gives its
+bits out inverted. The chip's test controller drives the chains as follows.
+
+* ``scan_mode`` = 1 for the whole test. It is static: it changes only while
+  both clocks are stopped, and it bypasses the reset synchronisers so that
+  the tester drives each domain's reset directly.
+* ``scan_en`` = 1 while shifting. Both clocks run at 100 MHz together, and
+  300 shifts load or unload every chain; the chains shorter than 300 take
+  the leading bits of their load straight through to the output.
+* Each ``scan_in`` changes no earlier than the mean clock arrival of its
+  chain's clock, and each ``scan_out`` is sampled within half the shift
+  period (``shift`` budgets, section 9).
+
+Only shift is signed off: ``shift`` holds ``scan_mode`` and ``scan_en`` at
+1 and times every chain at 100 MHz. A capture cycle (``scan_en`` = 0 with
+``scan_mode`` = 1) is not a sign-off mode. Its functional paths are timed
+at 1.1 GHz in ``func``, but the reset bypass is timed only in ``shift``.
 
 7 Routing over the block
 ========================
@@ -127,24 +185,35 @@ available for signals.
 8 Power
 =======
 
-The supplies ``VDD`` and ``VSS`` enter as M9 block pins and are joined by the
-chip's grid from above. The static IR drop limit of 3% of the supply per
-rail (21 mV at 0.7 V) is shared between the levels. The block's own grid
-takes 1% (7 mV) from its M9 pins down to its cells, so the chip's bumps and
-grid must deliver the supply to those pins within 2% (14 mV). Sign-off of
-the block adds 3 mW for each 256x128 SRAM and 2 mW for the 256x64, 17 mW in
-all, to the Liberty power of the macros. The block's power figure, an
-estimate because the SRAM views are typical only, is recorded with its
-sign-off run in runs/.
+The supplies enter as M9 block pins, which the chip's grid joins from above.
+
+========  =====  ===================================================================
+Supply    Layer  Block pins
+========  =====  ===================================================================
+``VDD``   M9     12 straps 1.6 um wide, from x = 9.22 um every 19.2 um, y = 0.531 to
+                 116.649 um
+``VSS``   M9     12 straps 1.6 um wide, from x = 5.62 um every 19.2 um, as above
+========  =====  ===================================================================
+
+The static IR drop limit of 3% of the supply per rail (21 mV at 0.7 V) is
+shared between the levels. The block's own grid takes 1% (7 mV) from its M9
+pins down to its cells, and the chip's bumps and grid must deliver the
+supply to those pins within 2% (14 mV). The release run measured
+0.69% on VDD and 0.53% on VSS for the block (estimates, see section 11). Sign-off of the block adds 3 mW for each
+256x128 SRAM and 2 mW for the 256x64, 17 mW in all, to the Liberty power of
+the macros.
 
 9 Timing at the ports
 =====================
 
+9.1 Budgets
+-----------
+
 Every budget counts from the mean clock arrival at the block's registers of
 that clock. The chip's paths to and from the block are therefore timed
-against that mean, which sign-off reports for each mode and corner, and a
-difference between the chip's clock arrival and it comes out of the chip's
-share. The chip's shares of each period are listed below.
+against that mean, and a difference between the chip's clock arrival and it
+comes out of the chip's share. The chip's shares of each period are listed
+below.
 
 ====================================  ============  ==============  ==============
 Ports                                 Clock         Outside, max    Outside, min
@@ -160,31 +229,108 @@ every port in ``shift``               both          5.0 ns          0 ps
 ====================================  ============  ==============  ==============
 
 The block keeps the clock arrival of every port register within 45.45 ps of
-the mean at every corner in ``func`` (250 ps on ``ring_clk``). The minimum
-outside delay is 0 in both directions. An input may change right at the mean
-clock arrival, and the chip's registers that take an output must allow it to
-change at that time.
+the mean at every corner in ``func`` (250 ps on ``ring_clk``). ``rst_n`` and
+``ring_rst_n`` have no budget: each is asynchronous, and reaches its
+synchronisers within one period of its own clock. ``scan_mode`` and
+``scan_en`` are static in both modes.
+
+9.2 Hold at the inputs and outputs
+----------------------------------
+
+The minimum outside delay is 0 in both directions: an input may change
+right at the mean clock arrival, and the chip's registers that take an
+output must allow it to change at that time. The table below gives, counted
+from the clock edge at the block's clock pin, the mean clock arrival and the
+hold time that each input needs (release run; largest over the group's bits
+and both data edges, in ps), with sign-off's hold slack at those inputs in
+brackets. The mean clock arrival is sign-off's, less the delay of the BUFx8
+that sign-off assumes on the clock port. An input that changes no earlier
+than the mean clock arrival, that is with minimum delay 0, meets its hold
+time.
+
+==========================  ============  ================  ================  ================
+Inputs                      Clock         SS                TT                FF
+==========================  ============  ================  ================  ================
+mean clock arrival          ``clk``       213.1             168.6             143.3
+mean clock arrival          ``ring_clk``  114.0             91.9              79.6
+``chain_so``                ``clk``       179.9 (+26.3)     140.4 (+15.9)     124.5 (+5.3)
+``hs_*`` inputs             ``clk``       139.2 (+54.8)     119.1 (+32.3)     108.9 (+18.5)
+``scan_in``, chains 0-29    ``clk``       167.9 (+29.0)     136.3 (+17.3)     119.5 (+6.7)
+``ring_in_*``               ``ring_clk``  68.8 (+29.9)      56.8 (+21.4)      53.4 (+13.5)
+``scan_in``, chains 30-31   ``ring_clk``  73.0 (+26.9)      64.3 (+14.7)      56.9 (+10.7)
+==========================  ============  ================  ================  ================
+
+The outputs change no earlier than the clock-to-output times below, in ps
+after the clock edge at the block's pin with 5 fF of load (release run,
+earliest over the group).
+
+==========================  ============  ================  ================  ================
+Outputs                     Clock         SS                TT                FF
+==========================  ============  ================  ================  ================
+``cg_en``, ``chain_se``     ``clk``       374.9             281.3             227.4
+``chain_si``                ``clk``       291.1             221.3             180.3
+``hs_*`` outputs            ``clk``       316.5             239.0             194.6
+``scan_out``, chains 0-29   ``clk``       276.9             209.6             171.4
+``ring_out_*``              ``ring_clk``  273.0             204.7             165.9
+``scan_out``, chains 30-31  ``ring_clk``  191.3             143.6             116.8
+==========================  ============  ================  ================  ================
+
+The Liberty model (section 10) carries one clock-to-output table for each
+arc, with the latest figure. A chip timer that takes it for hold at its own
+registers is optimistic by the difference between the two, up to 123 ps
+at one output (release run), so the chip's hold at the registers that take the
+block's outputs is checked against the earliest figures above.
 
 10 Hand-off views
 =================
 
-The Makefile builds the views below from the signed-off database after the
-ECO (``make views``).
+``make views`` builds the views below from the signed-off database after the
+ECO, each from an OpenROAD session of its own, and ``make check-views``
+reads them against the sign-off run of the same database (runs/, release
+record).
 
-==================  ==============================================================
-View                Content
-==================  ==============================================================
-GDS                 the routed block merged with the kit's cells and the SRAM
-                    macros
-LEF                 abstract with the pins above, M1 to M6 obstructed, M7
-                    obstructed outside the reserved channels, and the M9 supply
-                    pins
-Liberty             timing model of the block, one file for each corner (SS, TT,
-                    FF)
-Netlist             Verilog of the routed block, scan chains stitched
-SPEF                extracted parasitics of the routed block
-SDC                 the ``func`` and ``shift`` constraints with the port budgets
-==================  ==============================================================
+======================================  ==================================================================
+View                                    Content
+======================================  ==================================================================
+``sisteron_lbist.gds``                  the routed block with the kit's cells and the SRAM macros
+``sisteron_lbist.lef``                  abstract: SIZE 235.44 BY 117.72, the pins of section 2, the M9
+                                        supply pins, M1 to M7 and their cuts obstructed over the whole
+                                        die but for the 25 M7 channels and a window of one track pitch
+                                        round each pin, M8 and M9 as drawn
+``sisteron_lbist_ss_0p63v_100c.lib``    timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+                                        (0.77 V, 0 C): setup and hold at each input, clock-to-output
+                                        at each output and the clock insertion, all counted from the
+                                        block's pins without the outside drivers; area that of the die
+``sisteron_lbist_tt_0p70v_25c.lib``
+``sisteron_lbist_ff_0p77v_0c.lib``
+``sisteron_lbist.v``                    netlist for timing, without taps, fill and decap
+``sisteron_lbist_pg.v``                 netlist with every cell and its supply pins, for
+                                        layout-versus-schematic at the chip
+``sisteron_lbist_SS.spef``              extracted parasitics; the kit has one set of extraction rules,
+                                        so the three files are alike
+``sisteron_lbist_TT.spef``
+``sisteron_lbist_FF.spef``
+``sisteron_lbist_func.sdc``             the constraints of each mode as sign-off reads them, with the
+                                        budgets' reference pins of the slow corner
+``sisteron_lbist_shift.sdc``
+======================================  ==================================================================
 
-The SRAM views are typical only, so the Liberty model's timing and power at
-the SRAM paths are estimates.
+The Liberty arcs are the block's port timing at that corner, taken from the
+same paths that sign-off judges. Sign-off counts the BUFx8 and BUFx2
+drivers that the budgets assume outside the block; the model leaves them out,
+so that the chip's timer adds the chip's own drivers. With those drivers
+added back, every arc agrees with sign-off's timing of its port within
+3.8 ps at SS, 1.1 ps at TT and 0.3 ps at FF (release run). The asynchronous resets have no arc.
+
+11 Figures that rest on the typical-only SRAM views
+===================================================
+
+The SRAM macros have a typical Liberty view only, which sign-off uses at
+every corner with 10% derates (specification, section 5.1). The figures
+below rest on it and are estimates.
+
+* Timing of the paths into and out of the SRAMs, in the block's sign-off
+  and in the Liberty model's arcs wherever such a path is a port's worst.
+* The block's power and its IR drop, which rests on the power.
+* The SRAMs' hold at their inputs (50 ps in the view), which set the hold
+  buffers in their pin channels.

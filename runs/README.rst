@@ -27,6 +27,7 @@ Run   Commit   Stage reached    WNS (ps)  TNS      Hold    Overflow  DRC    Area
 09    422d436  final            +31.1     0        -1.4    0         0      --
 10    cf84fb3  make signoff     +65.9     0        +5.0    0         0      7,012
 11    109e9d3  make signoff     +65.9     0        +5.0    0         0      7,012
+12    2dea65c  release          +65.9     0        +5.0    0         0      7,012
 ====  =======  ===============  ========  =======  ======  ========  =====  ==========
 
 Run 06 rebuilt the frozen RTL on the current flow to measure the RC table
@@ -39,11 +40,16 @@ from run 08's clock tree to the final stage; its ECO was stopped for lack of
 memory, so its figures are the flow's at SS and FF before the ECO. Run 10 is
 the closing ``make signoff`` from a clean checkout, signed off with every own
 script passing. Run 11 repeated it at commit 109e9d3, with the global-route
-margin raised to 30 ps, and gave the same figures. Run 03a was the scratch build of the back-end scripts on the placement of
+margin raised to 30 ps, and gave the same figures. Run 12 is the release
+run of 1.0: ``make signoff`` from a clean checkout of commit 2dea65c, which
+builds and checks the hand-off views too, and the ``--release`` run on its
+build; both give SIGNOFF PASS, with the same figures and routed database as
+run 10. Run 03a was the scratch build of the back-end scripts on the placement of
 run 02b, before the scan enable bound; run 03b is the main build on the
 frozen RTL. Hold in run 03b is the flow's figure at SS and in run 04 sign-off's
 worst over all corners (FF).
 
-``placed.png`` (run 02b) and ``routed.png`` (run 10, after the ECO) are drawn by
+``placed.png`` (run 02b) and ``routed.png`` (run 10 after the ECO, and the
+same file again from run 12) are drawn by
 ``flow/scripts/picture.py`` (``make flow-picture``, with ``PICTURE_ODB`` set
 to the database).

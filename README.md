@@ -2,7 +2,7 @@
 <!-- README.md  Sisteron-LBIST block repository                               -->
 <!-- ======================================================================== -->
 
-# Sisteron-LBIST
+# Sisteron-LBIST 1.0
 
 Sisteron-LBIST is the in-field logic self-test and state-save controller of
 one server core. It sits beside the core partition and drives the core's 512
@@ -19,56 +19,83 @@ no flat-timing script across levels.
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed block after the ECO (run 10): six SRAMs upright
-against the north edge, the slice columns in the south band above the chain
-pins, the reserved M7 channels as vertical outlines, and fill in every free
-row.
+The picture shows the routed block of the release run (run 12) after the
+ECO: six SRAMs upright against the north edge, the slice columns in the
+south band above the chain pins, the reserved M7 channels as vertical
+outlines, and fill in every free row.
 
-## State
+## Release 1.0
 
-RTL was frozen at `NUM_SLICES` = 8 (commit 4a3fa2a). Five later RTL changes
-answer design review findings 13 to 17 (`doc/design_review.rst`), each shown
-failing by a bench run first. The die is 2:1, 235.44 x 117.72 um around the
-52% core, and the outline is part of the locked limits. A whole
-`make signoff` from a clean checkout (run 10, commit cf84fb3) built the block
-to GDS with its ECO and gives **SIGNOFF PASS**, and every one of the
-project's own scripts passes on that run, both correlation figures included.
-The block is **closed** on run 10. `signoff/pending` lists nothing. The level
-is flat, so there is no flat-timing script across levels.
+Release 1.0 is the commit tagged `v1.0`. Its figures come from
+the release run, run 12: `make signoff` in a clean clone of commit 2dea65c
+(the last commit that changes the flow, constraints or RTL; later commits
+change only documents) with an empty `build/`, and
+`signoff run signoff/sisteron_lbist.toml --release` on its build
+(`runs/12_release.rst`).
 
-After run 10 the global-route setup margin was raised from 20 to 30 ps from
-that run's correlation (specification, section 9.2). Run 11 repeated the
-whole `make signoff` at commit 109e9d3 with it, and gave the same sign-off
-and own-script figures.
+- **The block is signed off.** The release run's sign-off gives
+  **SIGNOFF PASS** (29 passed, the record check included), and the
+  `--release` run on its build gives **SIGNOFF PASS** as well (29 passed).
+- **Closed:** every target in the table below, and every one of the
+  project's own scripts on the release run, the hand-off view check and its
+  12 bad cases included.
+- **Open:** nothing. `signoff/pending` lists no row. The weaknesses that
+  stand are listed in the release record: the slack correlation meets its
+  limit by 0.9 ps; capture cycles in scan test (`scan_en` = 0 with
+  `scan_mode` = 1) are no sign-off mode; the Liberty model carries the late
+  clock-to-output only; and the figures that rest on the typical-only SRAM
+  views are estimates.
+
+### Hand-off views
+
+`make views` builds the views below from the signed-off database after the
+ECO, in `build/views/`; `make check-views` reads them against the sign-off
+run of the same build, and `make check-views-cases` shows that check failing
+on 12 bad views. `make signoff` runs all three. No view is committed; the
+integration notes (`doc/integration.rst`, section 10) describe them.
+
+| View | Files |
+|---|---|
+| GDS | `sisteron_lbist.gds` |
+| LEF abstract | `sisteron_lbist.lef` |
+| Liberty at SS, TT and FF | `sisteron_lbist_ss_0p63v_100c.lib`, `sisteron_lbist_tt_0p70v_25c.lib`, `sisteron_lbist_ff_0p77v_0c.lib` |
+| Verilog netlists | `sisteron_lbist.v` (timing), `sisteron_lbist_pg.v` (every cell with supply pins) |
+| SPEF | `sisteron_lbist_SS.spef`, `sisteron_lbist_TT.spef`, `sisteron_lbist_FF.spef` |
+| SDC of each mode | `sisteron_lbist_func.sdc`, `sisteron_lbist_shift.sdc` |
+
+To build them from a clean checkout: `make signoff` (91 minutes in run 12, eight flow threads), or
+`make eco` followed by `signoff run signoff/sisteron_lbist.toml` and
+`make views check-views`.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest measured
-figure, the run and commit that produced it, and whether it is closed.
-Figures that rest on the typical-only fakeram views (power, IR drop, SRAM
-paths) are estimates.
+The table gives each target of the specification against the figure of the
+release run (run 12, commit 2dea65c), and whether it is closed. Figures that
+rest on the typical-only fakeram views (power, IR drop, SRAM paths) are
+estimates.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup at SS, 0.909 ns, func | >= 0 | +65.9 ps signed-off | run 10, cf84fb3 | met |
-| Setup in shift, 10 ns | >= 0 | +4,614.1 ps | run 10, cf84fb3 | met |
-| Hold at SS, TT and FF | >= 0 | +26.3 / +13.9 / +5.0 ps | run 10, cf84fb3 | met |
-| Slew, capacitance, fanout | Liberty limits | 0 pins over at every corner, worst slew 0.261 ns | run 10, cf84fb3 | met |
-| Port-register clock spread | within 45 ps of the mean | 22.3 ps | run 10, cf84fb3 | met |
-| Segment of 128 patterns | <= 34,000 cycles | 33,449 | run 10 bench, cf84fb3 | met |
-| Instances | about 50,000 | 53,286 without fill (48,158 cells, 5,122 taps, 6 SRAMs) | run 10, cf84fb3 | met |
-| Starting utilisation | 52% | 52.03% at global placement input | run 10, cf84fb3 | met |
-| Outline | 2:1, at most 28,100 um2 | die 235.44 x 117.72 um (2.000:1, 27,716 um2), core 232.2 x 116.1 um | run 10, cf84fb3 | met |
-| Block scan chains | <= 400 flops | 32 chains, longest 300, all flushed | run 10, cf84fb3 | met |
-| SLVT share | <= 28% of cells | 0.34% | run 10, cf84fb3 | met |
-| Signals on M1 to M7, M7 third kept free | no signal in the channels | 0 signal shapes in 25 channels (34.0% of the die's M7 tracks) | run 10, cf84fb3 | met |
-| Static IR drop, block share | <= 1% per rail (7 mV) of the 3% | 0.69% VDD, 0.53% VSS (estimate) | run 10, cf84fb3 | met |
-| Power on the workload | reported | 50.5 mW (estimate) | run 10, cf84fb3 | -- |
-| DRC, LVS, routing | no marker | 0 markers, LVS clean | run 10, cf84fb3 | met |
-| RC correlation, M2 to M7 | within 5% | 1.32% | run 10, cf84fb3 | met |
-| Slack correlation, 95th pct of 2,000 worst | within 30 ps | 29.1 ps | run 10, cf84fb3 | met |
-| Line and branch coverage | >= 90% | 99.3% lines, 98.0% branches | run 10, cf84fb3 | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | run 10, cf84fb3 | met |
+| Setup at SS, 0.909 ns, func | >= 0 | +65.9 ps signed-off | run 12, 2dea65c | met |
+| Setup in shift, 10 ns | >= 0 | +4,614.1 ps | run 12, 2dea65c | met |
+| Hold at SS, TT and FF | >= 0 | +26.3 / +13.9 / +5.0 ps | run 12, 2dea65c | met |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over at every corner, worst slew 0.261 ns | run 12, 2dea65c | met |
+| Port-register clock spread | within 45 ps of the mean | 22.3 ps | run 12, 2dea65c | met |
+| Segment of 128 patterns | <= 34,000 cycles | 33,449 | run 12 bench, 2dea65c | met |
+| Instances | about 50,000 | 53,286 without fill (48,158 cells, 5,122 taps, 6 SRAMs) | run 12, 2dea65c | met |
+| Starting utilisation | 52% | 52.03% at global placement input | run 12, 2dea65c | met |
+| Outline | 2:1, at most 28,100 um2 | die 235.44 x 117.72 um (2.000:1, 27,716 um2), core 232.2 x 116.1 um | run 12, 2dea65c | met |
+| Block scan chains | <= 400 flops | 32 chains, longest 300, all flushed | run 12, 2dea65c | met |
+| SLVT share | <= 28% of cells | 0.34% | run 12, 2dea65c | met |
+| Signals on M1 to M7, M7 third kept free | no signal in the channels | 0 signal shapes in 25 channels (34.0% of the die's M7 tracks) | run 12, 2dea65c | met |
+| Static IR drop, block share | <= 1% per rail (7 mV) of the 3% | 0.69% VDD, 0.53% VSS (estimate) | run 12, 2dea65c | met |
+| Power on the workload | reported | 50.5 mW (estimate) | run 12, 2dea65c | -- |
+| DRC, LVS, routing | no marker | 0 markers, LVS clean | run 12, 2dea65c | met |
+| RC correlation, M2 to M7 | within 5% | 1.32% | run 12, 2dea65c | met |
+| Slack correlation, 95th pct of 2,000 worst | within 30 ps | 29.1 ps | run 12, 2dea65c | met |
+| Line and branch coverage | >= 90% | 99.3% lines, 98.0% branches | run 12, 2dea65c | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | run 12, 2dea65c | met |
+| Hand-off views | every view read against sign-off | Liberty arcs within 3.8 / 1.1 / 0.3 ps of sign-off's port timing at SS / TT / FF (outside drivers added back), 4,544 port slacks equal, LEF, netlists, SPEF and SDC as planned; 12 of 12 bad views caught | run 12, 2dea65c | met |
 
 Only a whole `signoff` run that ends in SIGNOFF PASS signs the block off, and
 the block is closed when the project's own scripts pass as well. The block's
@@ -94,13 +121,17 @@ The project needs the installed tools below; it copies none of their files.
 
 - `signoff`, the project's sign-off command (`signoff help`)
 - OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`)
+- OpenSTA (`sta`), which reads the Liberty views in `make check-views`
 - Yosys with `read_slang`, Verilator 5, Icarus Verilog
-- Python 3 with NumPy
+- Python 3 with NumPy, and a Python with the KLayout module (`$PYTHON_EXE`)
+  for the layout picture and the GDS count of the view check
 
 ## Documents
 
 - `doc/specification.rst`: the block, its floorplan, clocking and derived budgets
 - `doc/interface.rst`: ports, registers, ring packets and port timing
-- `doc/integration.rst`: notes for chip integration
+- `doc/integration.rst`: notes for chip integration: outline, pins, clocks,
+  resets, scan chains, routing over the block, power, port timing and the
+  hand-off views
 - `doc/design_review.rst`: the review findings and the run that covers each
 - `runs/`: the run table and a record of each run that decided something
