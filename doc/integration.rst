@@ -19,9 +19,8 @@ axis (MX), which keeps the ring input on the west. The die is 235.44 x
 Core chain c connects to ``chain_so[c]`` and ``chain_si[c]``, and its clock
 gate domain d takes ``cg_en[d]``. The chain pins are ordered from chain 0 at
 the west end, so the core's chain ends should be ordered the same way along
-its edge to keep the 1,024 chain nets short and uncrossed. A core chain
-shorter than the programmed length L is padded at its scan-in end. The
-block's save path takes exactly four cycles from the ``chain_so`` pin to the
+its edge to keep the 1,024 chain nets short and uncrossed (padding of short
+chains: section 6.1). The block's save path takes exactly four cycles from the ``chain_so`` pin to the
 SRAM, and its restore path exactly five from the SRAM to the ``chain_si``
 pin. The core's resume counts its shifts on that basis, as the interface
 specification, section 3.2, gives.
@@ -29,7 +28,8 @@ specification, section 3.2, gives.
 2 Pins and layers
 =================
 
-Each interface has one edge. The pins are listed below.
+Each interface has one edge. The signal pins are listed below, and the
+supply pins in section 8.
 
 ============================================  ======================  =======  ==============================
 Ports                                         Edge                    Layer    Order
@@ -46,7 +46,6 @@ Ports                                         Edge                    Layer    O
                                                                                west, then the ``clk`` chains
 ``ring_clk``, ``ring_rst_n``, ``ring_in_*``   west, mid height        M4
 ``ring_out_*``                                east, mid height        M4
-``VDD``, ``VSS``                              over the block          M9       straps of the top mesh
 ============================================  ======================  =======  ==============================
 
 3 Clocks
@@ -66,9 +65,9 @@ Every crossing between the two clocks is synchronised inside the block
 (specification, section 5), so the chip needs no timing between them. The
 block's timing assumes a driver no stronger than BUFx8 on each clock port
 and BUFx2 on every other input, and a load of 5 fF on every output. The
-insertion delay from each clock port to the block's register and SRAM
-clock pins (rising edge, from the Liberty model of the release run) is
-listed below, for balancing the chip's clock tree.
+insertion delay from each clock port to the block's register clock pins
+(rising edge, from the Liberty model of the release run, without the outside
+driver) is listed below, for balancing the chip's clock tree.
 
 ============  ==================  ==================  ==================
 Clock port    SS, min to max      TT, min to max      FF, min to max
@@ -160,8 +159,9 @@ bits out inverted. The chip's test controller drives the chains as follows.
   both clocks are stopped, and it bypasses the reset synchronisers so that
   the tester drives each domain's reset directly.
 * ``scan_en`` = 1 while shifting. Both clocks run at 100 MHz together, and
-  300 shifts load or unload every chain; the chains shorter than 300 take
-  the leading bits of their load straight through to the output.
+  300 shifts load or unload every chain. A chain shorter than 300 keeps the
+  last bits shifted into it, so each chain's load is aligned to the end of
+  the shift.
 * Each ``scan_in`` changes no earlier than the mean clock arrival of its
   chain's clock, and each ``scan_out`` is sampled within half the shift
   period (``shift`` budgets, section 9).
@@ -198,10 +198,10 @@ Supply    Layer  Block pins
 The static IR drop limit of 3% of the supply per rail (21 mV at 0.7 V) is
 shared between the levels. The block's own grid takes 1% (7 mV) from its M9
 pins down to its cells, and the chip's bumps and grid must deliver the
-supply to those pins within 2% (14 mV). The release run measured
-0.69% on VDD and 0.53% on VSS for the block (estimates, see section 11). Sign-off of the block adds 3 mW for each
-256x128 SRAM and 2 mW for the 256x64, 17 mW in all, to the Liberty power of
-the macros.
+supply to those pins within 2% (14 mV). The release run measured 0.69% on
+``VDD`` and 0.53% on ``VSS`` for the block (estimates, section 11).
+Sign-off of the block adds 3 mW for each 256x128 SRAM and 2 mW for the
+256x64, 17 mW in all, to the Liberty power of the macros.
 
 9 Timing at the ports
 =====================
@@ -232,7 +232,8 @@ The block keeps the clock arrival of every port register within 45.45 ps of
 the mean at every corner in ``func`` (250 ps on ``ring_clk``). ``rst_n`` and
 ``ring_rst_n`` have no budget: each is asynchronous, and reaches its
 synchronisers within one period of its own clock. ``scan_mode`` and
-``scan_en`` are static in both modes.
+``scan_en`` are held in each mode (0 in ``func``, 1 in ``shift``) and change
+only between modes.
 
 9.2 Hold at the inputs and outputs
 ----------------------------------
@@ -307,7 +308,7 @@ View                                    Content
 ``sisteron_lbist_pg.v``                 netlist with every cell and its supply pins, for
                                         layout-versus-schematic at the chip
 ``sisteron_lbist_SS.spef``              extracted parasitics; the kit has one set of extraction rules,
-                                        so the three files are alike
+                                        so the three files carry the same parasitics
 ``sisteron_lbist_TT.spef``
 ``sisteron_lbist_FF.spef``
 ``sisteron_lbist_func.sdc``             the constraints of each mode as sign-off reads them, with the
@@ -320,7 +321,9 @@ same paths that sign-off judges. Sign-off counts the BUFx8 and BUFx2
 drivers that the budgets assume outside the block; the model leaves them out,
 so that the chip's timer adds the chip's own drivers. With those drivers
 added back, every arc agrees with sign-off's timing of its port within
-3.8 ps at SS, 1.1 ps at TT and 0.3 ps at FF (release run). The asynchronous resets have no arc.
+3.8 ps at SS, 1.1 ps at TT and 0.3 ps at FF (release run). The asynchronous
+resets have no arc, and the models carry no power; the block's power is
+given with its sign-off run (runs/, release record).
 
 11 Figures that rest on the typical-only SRAM views
 ===================================================
