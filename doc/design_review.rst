@@ -178,3 +178,58 @@ Findings 18 and 19 are answered by the closing run 10: the die is 235.44 x
 and its static drop is 0.69% on VDD and 0.53% on VSS (estimates) against the
 1% share. Finding 20 is answered by ``ring_traffic``, which measured a hold
 of 2 edges at all 16 phases.
+
+3 Release 1.1 change
+====================
+
+The ECC_LOG change (interface specification, section 6.1) was reviewed
+before it was built, from the two specifications and the RTL change alone.
+The meeting events of section 6.1, a reset of each domain alone in
+mid-restore and an access in the first cycle after each reset were worked
+through the change cycle by cycle, and checked with small simulations of the
+changed units outside the project. No functional fault was found in the
+RTL. The findings below changed the RTL, the specification or the tests
+before the ECO was made.
+
+====  ============================================  ===========  ========================================  ========================================
+No.   Failing case                                  Severity     Fix, or reason for none                   Covered by
+====  ============================================  ===========  ========================================  ========================================
+22    The first draft chose the logged slice from   high         The log takes the stores' registered      The ECO's sign-off run (runs/13) times
+      the stores' unregistered outcome flags. The                flags and a copy of the syndromes         setup and hold of every new register in
+      path ran from each store's syndrome register               registered one cycle later, so every      both modes at every corner; the bench
+      through the decoder's outcome logic, the                   path into an entry starts at a register   runs check every logged row and
+      lowest-slice choice and the syndrome select                (136 new flops in all). A word is now     syndrome against the specification.
+      into the log, about 180 um across the die.                 logged four edges after the SRAM read
+      The first ECO placement showed -189 ps on it               of its row.
+      at the slow corner.
+23    Two slices with an outcome in one row, and    medium       The unit testbench ``tb_ecc_log.sv``      ``make ecc-unit``: 20,000 random cycles
+      a corrected and an uncorrectable word in one               drives the log's inputs directly with     against the specification's rules; it
+      row, cannot be made at the ports, because                  several slices, both outcomes and a       fails on a copy that logs the highest
+      ECC_INJECT inverts bits of one word a                      clear in one cycle.                       slice and on one whose clear drops the
+      segment. A log that took the highest slice                                                           word that comes with it.
+      passed every bench run.
+24    A clearing write and a logged word in one     medium       Section 6.1 states that the two cannot    ``+test=ecc`` (a clearing write in
+      cycle cannot meet at the ports, and the                    meet at the ports and that an entry       window N is refused and the log kept);
+      specification said both "takes a word only                 takes a word while its valid bit is 0     ``make ecc-unit`` (clear with a word).
+      while valid is 0" and "clear first, then                   or at the edge of a clearing write.
+      log".
+25    "Chain position i" named the row ambiguously, medium       The row is defined by the shift edges     ``+test=ecc`` checks the row of every
+      since section 9 numbers flops from the                     of windows 0 and N (section 3.2).         logged word.
+      scan-in end.
+26    The edge at which a word is logged, and the   medium       Section 6.1 gives the edge and the        ``+test=ecc``: a double injection with
+      injections that invert one bit or none,                    injection cases: one bit above 71 or      one bit above 71 logs a corrected word;
+      were not stated. A double injection with                   ``bit_b`` equal to ``bit_a`` logs a       rows at or above L and slice 11 log
+      one bit number above 71 logs a corrected                   corrected word, and nothing is logged     nothing.
+      word, which a test could take as                           when no bit is inverted.
+      uncorrectable.
+27    ECC_LOG was listed as read-only although a    medium       Access RC, defined in section 6 as read-  ``+test=ecc`` clears the log with
+      write clears it.                                           only and cleared by any write.            writes of zeros, ones and other data.
+====  ============================================  ===========  ========================================  ========================================
+
+The review also asked for the unit table and flop count of the specification
+(section 3) to name ``lbist_ecc_log``, which they now do, and for the order
+of ECC_COUNT and the log to be stated (ECC_COUNT takes a word two edges
+after the log). That the decoder derives its outcome from the registered
+syndrome, on which the row alignment rests, was read in
+``lbist_secded_dec.sv``.
+

@@ -384,7 +384,7 @@ without that write is refused as well.
 
 Registers are reached over the ring in the register space (section 8.2). Each
 reads as a 128-bit row, with unused bits 0. Writes to read-only or unused
-registers are ignored.
+registers are ignored, except that a write to ECC_LOG clears it (section 6.1).
 
 ======  =================  ======  ==============================================
 Index   Name               Access  Fields
@@ -404,10 +404,17 @@ Index   Name               Access  Fields
 0x04    XING_DROP_COUNT    RO      [15:0] requests dropped by a reset of the
                                    crossing, counted on the ``clk`` side,
                                    saturating
+0x05    ECC_LOG            RC      [0] corrected valid, [7:4] corrected
+        (release 1.1)              slice, [15:8] corrected row, [23:16]
+                                   corrected syndrome, [32] uncorrectable
+                                   valid, [39:36] uncorrectable slice,
+                                   [47:40] uncorrectable row, [55:48]
+                                   uncorrectable syndrome (section 6.1)
 0x08+s  SIGNATURE_s        RO      [63:0] MISR of slice s, its final value
                                    after a segment
 ======  =================  ======  ==============================================
 
+RC marks a register that reads like RO and that a write of any data clears.
 All registers are cleared by a reset of the ``clk`` domain.
 
 While ECC_INJECT is enabled, every save window stores the codeword of slice
@@ -415,6 +422,96 @@ While ECC_INJECT is enabled, every save window stores the codeword of slice
 when ``double`` is set. Bit numbers follow section 4.4, and ``bit_b`` must
 differ from ``bit_a``. A bit number above 71 inverts nothing. A row at or
 above L is never written, so nothing is injected.
+
+6.1 ECC error log
+-----------------
+
+ECC_LOG (from release 1.1) locates the first corrected word and the first
+uncorrectable word that the restore reads of window N (section 3.4) met since
+the log was last cleared. It has two entries of the same form, one for each
+outcome of section 4.4:
+
+=========  ====================================================================
+Field      Meaning
+=========  ====================================================================
+valid      set when the entry has taken a word; while it is 0 the other fields
+           of the entry read 0
+slice      the slice whose word had the outcome (0 to S-1)
+row        the store SRAM row of that word (0 to L-1): row i holds the bits
+           saved at the i-th shift edge of window 0 and driven again at the
+           i-th shift edge of window N (section 3.2)
+syndrome   the 8-bit syndrome of section 4.4 of that word: the column of the
+           inverted bit for one error, the XOR of two columns for two
+=========  ====================================================================
+
+A word is logged at the fourth ``clk`` edge after the SRAM read of its row
+(section 3.4), so row 0 is logged at the edge before the first shift edge of
+window N. An entry takes a word while its valid bit is 0, or at the edge of a
+clearing write. Once set, the entry keeps its word, and later words with the
+same outcome leave it unchanged, through the end of the segment and through
+later segments, until the log is cleared. ECC_COUNT counts every word as
+before, two edges after the log takes it. The log is cleared by a reset of the
+``clk`` domain and by a ring write to register 0x05, whatever its data.
+
+Events that meet have the outcomes below.
+
+==========================================  ===================================
+Case                                        Outcome
+==========================================  ===================================
+Words of two or more slices of one row      the entry takes the lowest slice
+with the same outcome, entry empty          that had the outcome, with that
+                                            word's syndrome
+A corrected and an uncorrectable word in    each entry takes its own word: the
+one row                                     corrected entry the lowest
+                                            corrected slice, the
+                                            uncorrectable entry the lowest
+                                            uncorrectable slice
+A word whose entry is already valid         not logged; the entry keeps the
+                                            first word
+An error injected with ECC_INJECT           logged like any other: row and
+                                            slice of the injection, syndrome
+                                            the column of ``bit_a`` (XOR the
+                                            column of ``bit_b`` when
+                                            ``double``); a check bit r has the
+                                            column with only bit r set
+ECC_INJECT inverting one bit only           logged as corrected: a double
+                                            injection with one bit number
+                                            above 71, or with ``bit_b`` equal
+                                            to ``bit_a``
+ECC_INJECT that inverts nothing             nothing logged: both bit numbers
+                                            above 71, a slice at or above S,
+                                            or a row at or above L
+Clearing write and a logged word in one     cannot meet: words are logged only
+cycle                                       while a segment runs, when
+                                            register writes are refused
+                                            (section 8.5). A
+                                            clearing write refused there
+                                            leaves the log as it is and adds to
+                                            REFUSED_COUNT. Were a write
+                                            performed at the edge that logs a
+                                            word, the entry would hold that
+                                            word (clear first, then log).
+Fetch of ECC_LOG while window N runs        performed at once (section 8.5);
+                                            each entry reads whole or empty,
+                                            valid with all fields of one word
+                                            or 0
+``rst_n`` alone during window N             the log is cleared at edge 3 with
+                                            the other registers (section 7.1);
+                                            a word logged at edge 1 or 2 is
+                                            cleared too, and the abandoned
+                                            segment logs nothing more
+``ring_rst_n`` alone during window N        no effect on the log; the segment
+                                            goes on and logs as before; a
+                                            fetch accepted after the ring
+                                            stop's reset returns the entries
+First ring request after ``rst_n``          a fetch accepted from ``ring_clk``
+                                            edge 4 on (section 7.2) returns
+                                            both entries empty; a write
+                                            accepted then clears an empty log
+First ring request after ``ring_rst_n``     a fetch returns the entries held
+                                            through the reset; a write clears
+                                            them
+==========================================  ===================================
 
 7 Resets
 ========

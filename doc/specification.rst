@@ -183,9 +183,10 @@ Response unit         ``lbist_response_slice`` (one per      chain mask, 64-bit 
 At-speed sequencer    ``lbist_atspeed_seq``                  ``chain_se`` and ``cg_en``
 Control sequencer     ``lbist_control``                      segment state machine,
                                                              handshake, status
-Configuration         ``lbist_config``                       configuration SRAM port, ring
-                                                             reads and writes, loads,
-                                                             write refusal, armed flag
+Configuration         ``lbist_config``, ``lbist_ecc_log``    configuration SRAM port, ring
+                      (release 1.1)                          reads and writes, loads,
+                                                             write refusal, armed flag,
+                                                             ECC error log
 Ring stop             ``lbist_ring_stop``,                   flit decode and forwarding,
                       ``lbist_ring_cdc``                     response buffer, crossing
 Wrappers              ``lbist_sram_256x128``,                macros, clock gates,
@@ -207,7 +208,9 @@ Pattern source      PRPG 128, four copies of 128, weights          1,664
                     2 x 512
 Response unit       mask 512, MISR 512                             1,024
 Ring stop           flit registers, response buffer, crossing        450
-Total                                                              6,978
+ECC error log       row 32, syndromes 64, two entries of 20          136
+(release 1.1)
+Total                                                              7,114
 ==================  ===========================================  =======
 
 With the sequencers, the configuration registers and the counters, the block
