@@ -116,6 +116,7 @@ check-floorplan-cases: $(RESULTS)/3_place.odb
 # Back end: clock tree, routing, final, ECO and views
 # ============================================================================
 include flow/backend.mk
+include eco/ecc_log/ecc_log.mk
 
 # ============================================================================
 # Reference model and generated cases
@@ -169,7 +170,7 @@ early: $(RESULTS)/3_place.odb
 # Continuous integration (the README's test command)
 # ============================================================================
 # The sources and the flow are independent: make -j2 ci runs them side by side.
-ci: model-check sources place-checks place-checks-cases check-floorplan check-floorplan-cases early
+ci: model-check sources ecc-sources ecc-unit place-checks place-checks-cases check-floorplan check-floorplan-cases early
 
 # ============================================================================
 # Whole sign-off: every stage to GDS, the signoff command and own scripts
@@ -178,35 +179,51 @@ ci: model-check sources place-checks place-checks-cases check-floorplan check-fl
 
 FINAL_ODB     ?= $(ECO_RESULTS)/6_final.odb
 FINAL_NETLIST ?= $(ECO_RESULTS)/6_final.v
+OWN_CHAINS    ?= $(REPORTS)/scan_chains.txt
+OWN_PLACE_ODB ?= $(RESULTS)/3_place.odb
+OWN_DESIGN_JSON ?= $(DESIGN_JSON)
 
-# The own checks run even when the sign-off run fails, and the target fails
-# if either did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Release 1.0 is built first. Its sign-off run goes on beside the ECC_LOG
+# ECO, whose router takes the other threads, and its own checks beside the
+# ECO's sign-off run. Every step runs even when one before it fails, and the
+# target fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
+ECC_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
 signoff: eco
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	@status=0; mkdir -p $(BUILD_DIR)/logs; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(BUILD_DIR)/logs/signoff_base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory ecc-eco ecc-synth || status=1; \
+	wait $$base || status=1; cat $(BUILD_DIR)/logs/signoff_base.log; \
+	$(MAKE) --no-print-directory own-checks OWN_VIEWS=0 > $(BUILD_DIR)/logs/own_checks_base.log 2>&1 & own=$$!; \
+	signoff run $(ECC_CONFIG) -j $(ECC_SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	wait $$own || status=1; cat $(BUILD_DIR)/logs/own_checks_base.log; \
+	$(MAKE) --no-print-directory ecc-own-checks || status=1; \
 	exit $$status
 
 # Each script runs even when one before it fails, and the target fails if any did.
 # The floorplan check gives the utilisation at global placement input, the pin
 # sides, the macros and the M7 reservation of the build. The views step builds
 # the hand-off views, reads them against the sign-off run's tables and shows
-# the view check failing on each bad case.
+# the view check failing on each bad case. The slack correlation reads the
+# global route, so it runs on the main build only.
+OWN_VIEWS ?= 1
+OWN_SLACK ?= 1
 own-checks:
 	@failed=""; \
 	run() { echo "=== $$1"; shift; "$$@" || failed="$$failed $$name"; }; \
-	name=four_state_rtl;     run "$$name" scripts/four_state_reset.sh; \
+	name=four_state_rtl;     run "$$name" env DESIGN_JSON=$(OWN_DESIGN_JSON) scripts/four_state_reset.sh; \
 	name=four_state_netlist; run "$$name" scripts/four_state_reset.sh $(FINAL_NETLIST); \
-	name=scan_shift;         run "$$name" python3 scripts/scan_shift_sim.py $(FINAL_ODB) --chains $(REPORTS)/scan_chains.txt; \
+	name=scan_shift;         run "$$name" python3 scripts/scan_shift_sim.py $(FINAL_ODB) --chains $(OWN_CHAINS); \
 	name=slvt_share;         run "$$name" python3 scripts/slvt_share.py $(FINAL_ODB); \
 	name=rc_correlation;     run "$$name" env ODB=$(FINAL_ODB) LAYER_RC=$(SETUP_DIR)/layer_rc.tcl \
 	                           openroad -no_init -exit -threads 4 scripts/rc_correlation.tcl; \
-	name=slack_correlation;  run "$$name" python3 scripts/slack_correlation.py; \
+	if [ "$(OWN_SLACK)" = 1 ]; then \
+	name=slack_correlation;  run "$$name" python3 scripts/slack_correlation.py; fi; \
 	name=port_clock;         run "$$name" env ODB=$(FINAL_ODB) openroad -no_init -exit -threads 4 scripts/port_clock_report.tcl; \
-	name=floorplan;          run "$$name" python3 scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb \
+	name=floorplan;          run "$$name" python3 scripts/check_floorplan.py --odb $(OWN_PLACE_ODB) \
 	                           --input-odb $(RESULTS)/3_2_place_iop.odb --setup $(SETUP_MK) --config flow/config.mk \
-	                           --chains $(REPORTS)/scan_chains.txt; \
-	name=views;              run "$$name" $(MAKE) --no-print-directory check-views check-views-cases; \
+	                           --chains $(OWN_CHAINS); \
+	if [ "$(OWN_VIEWS)" = 1 ]; then \
+	name=views;              run "$$name" $(MAKE) --no-print-directory check-views check-views-cases; fi; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"

@@ -1,0 +1,88 @@
+// ============================================================================
+// eco_wrapper.sv  ECC_LOG logic as the ECO adds it to release 1.0
+// ============================================================================
+// Every input is a net of the release 1.0 netlist: a flop's QN where a
+// register is read (the scan flops have no Q), the old next value of the
+// fetch response register, or a named net. The outputs replace the D nets
+// of the changed bits of that register.
+
+module ecc_log_eco (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic [7:0]  corrected_qn,
+  input  logic [7:0]  uncorrectable_qn,
+  input  logic [63:0] syndrome_qn,
+  input  logic [7:0]  read_row_qn,
+
+  input  logic        clk_half_rst,
+  input  logic        head_settled_qn,
+  input  logic        fetch_pending_qn,
+  input  logic        req_fetch_qn,
+  input  logic        req_space_qn,
+  input  logic [7:0]  req_index_qn,
+  input  logic        seg_running_qn,
+
+  input  logic        register_fetch_1_qn,
+  input  logic        row_fetch_2_qn,
+  input  logic [7:0]  register_index_qn,
+  input  logic [39:0] response_in,
+  output logic [39:0] response_out
+);
+
+  localparam logic [7:0] REG_ECC_LOG = 8'h05;
+
+  // Bits of the register that the log drives, in response_in order
+  localparam int BITS [40] = '{0, 4, 5, 6, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23,
+                               32, 36, 37, 38, 40, 41, 42, 43, 44, 45, 46, 47, 48, 49, 50, 51, 52, 53, 54, 55};
+
+  // ==========================================================================
+  // Clearing write
+  // ==========================================================================
+
+  // A register-space head is taken as soon as it is valid, since only row
+  // accesses wait for the SRAM port.
+  logic req_valid;
+  logic take_register_write;
+  logic clear;
+
+  assign req_valid           = !clk_half_rst && !head_settled_qn && fetch_pending_qn;
+  assign take_register_write = req_valid && req_fetch_qn && !req_space_qn && seg_running_qn;
+  assign clear               = take_register_write && ~req_index_qn == REG_ECC_LOG;
+
+  // ==========================================================================
+  // Log
+  // ==========================================================================
+
+  logic [127:0] value;
+
+  lbist_ecc_log #(
+    .NUM_SLICES (8)
+  ) u_ecc_log (
+    .clk           (clk),
+    .rst           (rst),
+    .corrected     (~corrected_qn),
+    .uncorrectable (~uncorrectable_qn),
+    .syndromes     (~syndrome_qn),
+    .read_row      (~read_row_qn),
+    .clear         (clear),
+    .value         (value)
+  );
+
+  // ==========================================================================
+  // Fetch response
+  // ==========================================================================
+
+  // Index 0x05 read 0 in release 1.0, so the log is ORed into the old next
+  // value of a register fetch that no row fetch overrides.
+  logic select;
+
+  assign select = !register_fetch_1_qn && row_fetch_2_qn && ~register_index_qn == REG_ECC_LOG;
+
+  always_comb begin
+    for (int index = 0; index < 40; index++) begin
+      response_out[index] = response_in[index] || (select && value[BITS[index]]);
+    end
+  end
+
+endmodule
