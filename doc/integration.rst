@@ -276,11 +276,12 @@ Outputs                     Clock         SS                TT                FF
 ``scan_out``, chains 30-31  ``ring_clk``  191.3             143.6             116.8
 ==========================  ============  ================  ================  ================
 
-The Liberty model (section 10) carries one clock-to-output table for each
-arc, with the latest figure. A chip timer that takes it for hold at its own
-registers is optimistic by the difference between the two, up to 123 ps
-at one output (release run), so the chip's hold at the registers that take the
-block's outputs is checked against the earliest figures above.
+Each corner's min model (section 10) carries the earliest clock-to-output of
+every output, and its max model the latest. A chip timer that reads the two
+with ``read_liberty -min`` and ``read_liberty -max`` (OpenSTA) therefore
+checks hold at the registers that take the block's outputs against the
+earliest figures. It takes the hold time at the block's inputs from the min
+model as well, and the setup time from the max model.
 
 10 Hand-off views
 =================
@@ -290,31 +291,36 @@ ECO, each from an OpenROAD session of its own, and ``make check-views``
 reads them against the sign-off run of the same database (runs/, release
 record).
 
-======================================  ==================================================================
-View                                    Content
-======================================  ==================================================================
-``sisteron_lbist.gds``                  the routed block with the kit's cells and the SRAM macros
-``sisteron_lbist.lef``                  abstract: SIZE 235.44 BY 117.72, the pins of section 2, the M9
-                                        supply pins, M1 to M7 and their cuts obstructed over the whole
-                                        die but for the 25 M7 channels and a window of one track pitch
-                                        round each pin, M8 and M9 as drawn
-``sisteron_lbist_ss_0p63v_100c.lib``    timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
-                                        (0.77 V, 0 C): setup and hold at each input, clock-to-output
-                                        at each output and the clock insertion, all counted from the
-                                        block's pins without the outside drivers; area that of the die
+==========================================  ==================================================================
+View                                        Content
+==========================================  ==================================================================
+``sisteron_lbist.gds``                      the routed block with the kit's cells and the SRAM macros
+``sisteron_lbist.lef``                      abstract: SIZE 235.44 BY 117.72, the pins of section 2, the M9
+                                            supply pins, M1 to M7 and their cuts obstructed over the whole
+                                            die but for the 25 M7 channels and a window of one track pitch
+                                            round each pin, M8 and M9 as drawn
+``sisteron_lbist_ss_0p63v_100c.lib``        max timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
+                                            FF (0.77 V, 0 C): setup and hold at each input, the late
+                                            clock-to-output at each output and the clock insertion, all
+                                            counted from the block's pins without the outside drivers; area
+                                            that of the die
 ``sisteron_lbist_tt_0p70v_25c.lib``
 ``sisteron_lbist_ff_0p77v_0c.lib``
-``sisteron_lbist.v``                    netlist for timing, without taps, fill and decap
-``sisteron_lbist_pg.v``                 netlist with every cell and its supply pins, for
-                                        layout-versus-schematic at the chip
-``sisteron_lbist_SS.spef``              extracted parasitics; the kit has one set of extraction rules,
-                                        so the three files carry the same parasitics
+``sisteron_lbist_ss_0p63v_100c_min.lib``    min timing model of each corner: the max model with the early
+                                            clock-to-output at each output
+``sisteron_lbist_tt_0p70v_25c_min.lib``
+``sisteron_lbist_ff_0p77v_0c_min.lib``
+``sisteron_lbist.v``                        netlist for timing, without taps, fill and decap
+``sisteron_lbist_pg.v``                     netlist with every cell and its supply pins, for
+                                            layout-versus-schematic at the chip
+``sisteron_lbist_SS.spef``                  extracted parasitics; the kit has one set of extraction rules,
+                                            so the three files carry the same parasitics
 ``sisteron_lbist_TT.spef``
 ``sisteron_lbist_FF.spef``
-``sisteron_lbist_func.sdc``             the constraints of each mode as sign-off reads them, with the
-                                        budgets' reference pins of the slow corner
+``sisteron_lbist_func.sdc``                 the constraints of each mode as sign-off reads them, with the
+                                            budgets' reference pins of the slow corner
 ``sisteron_lbist_shift.sdc``
-======================================  ==================================================================
+==========================================  ==================================================================
 
 The Liberty arcs are the block's port timing at that corner, taken from the
 same paths that sign-off judges. Sign-off counts the BUFx8 and BUFx2
@@ -324,6 +330,27 @@ added back, every arc agrees with sign-off's timing of its port within
 3.8 ps at SS, 1.1 ps at TT and 0.3 ps at FF (release run). The asynchronous
 resets have no arc, and the models carry no power; the block's power is
 given with its sign-off run (runs/, release record).
+
+Each corner has a max and a min model, to be read together with
+``read_liberty -max`` and ``read_liberty -min``. They differ only in the
+clock-to-output tables, which give the late figure in the max model and the
+early figure in the min model. OpenSTA takes the setup time at an input from
+the max model and the hold time from the min model, so both models carry the
+same setup and hold arcs. The min library is named as the max library with
+``_min`` added. With the clock driver added back, every early arc agrees with
+sign-off's hold timing of its output within 0.1 ps at each corner
+(``make check-views`` on the release build). The check also reads each pair
+with OpenSTA on a wrapper of the block, and every early arc and hold time is
+taken from the min model, every late arc and setup time from the max model.
+
+OpenSTA looks a clock-to-output table up at the load on the port plus the
+model's own capacitance at the output pin, which is the block's wire to the
+port (up to 33.9 fF on ``ring_out_data``). The min model's tables are set for
+that sum, so that OpenSTA reads the early figure with the budgets' 5 fF. The
+max model's tables give the late figure at 5 fF alone, so OpenSTA reads a
+later clock-to-output from them than sign-off's, by up to 86.6 ps at SS,
+56.2 ps at TT and 39.3 ps at FF (``ring_out_data``). This is pessimistic for
+setup at the chip's registers.
 
 11 Figures that rest on the typical-only SRAM views
 ===================================================

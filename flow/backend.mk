@@ -70,7 +70,8 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/scripts/eco.tcl
 # the outside drivers, and times the ports again as sign-off does, in a
 # session of each (with several corners loaded, a model takes the slow
 # corner's figures at the fast one too); each mode writes its SDC, and func
-# also the abstract and the netlists. liberty_patch.py puts the port timing into each model and
+# also the abstract and the netlists. liberty_patch.py writes a max and a min
+# model of each corner from its raw model and port timing, and
 # abstract_cover.py covers the abstract. check-views reads them all.
 VIEW_SCRIPTS = flow/scripts/views.tcl flow/scripts/liberty_patch.py flow/scripts/abstract_cover.py \
                constraints/func.sdc constraints/shift.sdc constraints/common.sdc

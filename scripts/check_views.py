@@ -9,12 +9,15 @@
 #   lef      SIZE is the die; every pin on the edge and layer of specification
 #            6.3; the 25 reserved M7 channels free of obstruction; VDD and
 #            VSS on M9; M1 to M7 obstructed everywhere else but at the pins
-#   liberty  named by process, voltage and temperature; area the die's; read
-#            by OpenSTA; a setup and hold arc at each budgeted input and a
-#            clock-to-output arc at each budgeted output; each arc, with the
-#            assumed outside drivers added back, within TOLERANCE of the
-#            port's timing in the session that repeats sign-off (whose slacks
-#            must equal sign-off's own)
+#   liberty  a max and a min model at each corner, named by process, voltage
+#            and temperature (the min adds _min); area the die's; a setup and
+#            hold arc at each budgeted input and a clock-to-output arc at each
+#            budgeted output, late in the max model and early in the min; each
+#            arc, with the assumed outside drivers added back, within
+#            TOLERANCE of the port's timing in the session that repeats
+#            sign-off (whose slacks must equal sign-off's own); each pair read
+#            by OpenSTA with -max and -min on a wrapper of the block, its min
+#            paths and hold times from the min model
 #   netlist  the same cells as the GDS (taps, fill and decap only in the
 #            supply netlist; the GDS's via cells are no instances), the same
 #            ports as the LEF and the Liberty
@@ -30,6 +33,7 @@ import math
 import re
 import subprocess
 import sys
+import tempfile
 from collections import Counter, defaultdict
 from pathlib import Path
 
@@ -276,6 +280,8 @@ def read_liberty(path):
     cells = [g for g in groups if g[0] == "cell"]
     if len(cells) != 1:
         raise ValueError(f"{len(cells)} cells")
+    if cells[0][1] != [DESIGN]:
+        raise ValueError(f"cell {cells[0][1]}, not {DESIGN}")
     cell_attrs = dict(a for a in cells[0][2][0] if isinstance(a[1], str))
     arcs = {}
 
@@ -292,17 +298,18 @@ def read_liberty(path):
                 walk(sub_groups)
 
     walk(cells[0][2][1])
-    pin_names = set()
+    pin_info = {}
 
     def pins(groups):
         for kind, args, (sub_attrs, sub_groups) in groups:
             if kind == "pin":
-                pin_names.add(args[0])
+                attrs_ = dict(a for a in sub_attrs if isinstance(a[1], str))
+                pin_info[args[0]] = (attrs_.get("direction"), float(attrs_.get("capacitance", 0.0)))
             if kind == "bus":
                 pins(sub_groups)
 
     pins(cells[0][2][1])
-    return name, top, cell_attrs, arcs, pin_names
+    return name, top, cell_attrs, arcs, pin_info
 
 
 def read_port_table(path):
@@ -353,25 +360,35 @@ def check_liberty(views, signoff_dir, lef_pins):
     lib_pins = None
     for corner, (code, volts, degrees) in CORNERS.items():
         expected = f"{DESIGN}_{code}_{volts:.2f}".replace(".", "p") + f"v_{degrees}c"
-        path = views / f"{expected}.lib"
-        print(f"liberty {corner}: {path.name}")
-        if not path.exists():
-            fail("liberty", f"{corner}: no {path.name}")
+        models = {}
+        for side in ("max", "min"):
+            library = expected if side == "max" else f"{expected}_min"
+            path = views / f"{library}.lib"
+            print(f"liberty {corner} {side}: {path.name}")
+            if not path.exists():
+                fail("liberty", f"{corner}: no {path.name}")
+                continue
+            try:
+                name, top, cell, arcs, pins = read_liberty(path)
+            except (ValueError, KeyError, IndexError) as error:
+                fail("liberty", f"{path.name}: {error}")
+                continue
+            if name != library:
+                fail("liberty", f"{path.name}: library {name}, not {library}")
+            if abs(float(top.get("nom_voltage", "nan")) - volts) > 1e-6 or \
+               abs(float(top.get("nom_temperature", "nan")) - degrees) > 1e-6:
+                fail("liberty", f"{path.name}: {top.get('nom_voltage')} V, {top.get('nom_temperature')} C")
+            area = float(cell.get("area", "nan"))
+            if not abs(area - DIE[0] * DIE[1]) < 0.01:
+                fail("liberty", f"{path.name}: area {area}, the die is {DIE[0] * DIE[1]:.2f} um2")
+            if side == "max":
+                lib_pins = set(pins)
+            elif "max" in models and set(pins) != set(models["max"][2]):
+                fail("liberty", f"{path.name}: pins differ from the max model's: "
+                                f"{sorted(set(pins) ^ set(models['max'][2]))[:5]}")
+            models[side] = (path, arcs, pins)
+        if not models:
             continue
-        try:
-            name, top, cell, arcs, pin_names = read_liberty(path)
-        except (ValueError, KeyError, IndexError) as error:
-            fail("liberty", f"{path.name}: {error}")
-            continue
-        if name != expected:
-            fail("liberty", f"{path.name}: library {name}, not {expected}")
-        if abs(float(top.get("nom_voltage", "nan")) - volts) > 1e-6 or \
-           abs(float(top.get("nom_temperature", "nan")) - degrees) > 1e-6:
-            fail("liberty", f"{path.name}: {top.get('nom_voltage')} V, {top.get('nom_temperature')} C")
-        area = float(cell.get("area", "nan"))
-        if not abs(area - DIE[0] * DIE[1]) < 0.01:
-            fail("liberty", f"{path.name}: area {area}, the die is {DIE[0] * DIE[1]:.2f} um2")
-        lib_pins = pin_names
         try:
             model = read_port_table(views / f"{DESIGN}_{corner}_ports.tsv")
             repeat = read_port_table(views / f"{DESIGN}_{corner}_signoff_ports.tsv")
@@ -407,6 +424,7 @@ def check_liberty(views, signoff_dir, lef_pins):
             fail("liberty", f"{corner}: no port slack could be compared with sign-off's")
         else:
             print(f"  {matched} port slacks equal sign-off's within 0.5 ps")
+
         # Arcs for every budgeted port; with the outside drivers added back,
         # within the tolerance of the repeat of sign-off
         def driver(port, rf, side):
@@ -415,94 +433,109 @@ def check_liberty(views, signoff_dir, lef_pins):
                 raise KeyError(f"no load arrival of {port}")
             return repeat[key][2] - model[key][2]
 
-        spread = defaultdict(lambda: [0, 0.0, 0.0])
-        missing = []
-        drivers = {}
-        for (port, side), (command, clock, _) in sorted(budgets.items()):
-            if side != "-max":
-                continue
-            if command == "set_input_delay":
-                wanted = [("setup_rising", "setup"), ("hold_rising", "hold")]
-            else:
-                wanted = [("rising_edge", "output_late")]
-            for timing_type, kind in wanted:
-                arc = arcs.get((port, timing_type))
-                if arc is None or arc[0] != clock:
-                    missing.append(f"{port} {timing_type}")
+        values, readings = {}, {}
+        for side, (path, arcs, pins) in models.items():
+            label = corner if side == "max" else f"{corner} min"
+            output_kind = "output_late" if side == "max" else "output_early"
+            print(f"liberty {label}: arcs of {path.name}")
+            spread = defaultdict(lambda: [0, 0.0, 0.0])
+            missing = []
+            drivers = {}
+            for (port, budget_side), (command, clock, _) in sorted(budgets.items()):
+                if budget_side != "-max":
                     continue
-                related, tables = arc
-                for rf in ("rise", "fall"):
-                    if timing_type == "rising_edge":
-                        key = "cell_rise" if rf == "rise" else "cell_fall"
-                        value = at_load(*tables[key], loads.get(port, 5.0))
-                    else:
-                        key = "rise_constraint" if rf == "rise" else "fall_constraint"
-                        value = tables[key][1][0]
-                    if (kind, port, rf) not in repeat or (kind, port, rf) not in model:
-                        missing.append(f"{port} {kind} {rf} (not timed)")
+                if command == "set_input_delay":
+                    wanted = [("setup_rising", "setup"), ("hold_rising", "hold")]
+                else:
+                    wanted = [("rising_edge", output_kind)]
+                for timing_type, kind in wanted:
+                    arc = arcs.get((port, timing_type))
+                    if arc is None or arc[0] != clock:
+                        missing.append(f"{port} {timing_type}")
                         continue
-                    if abs(value - model[(kind, port, rf)][2]) > 0.01:
-                        fail("liberty", f"{corner}: {port} {timing_type} {rf} {value:.2f} ps, its port "
-                                        f"timing {model[(kind, port, rf)][2]:.2f} ps")
-                    try:
-                        if kind == "setup":
-                            added = driver(clock, "rise", "min") - driver(port, rf, "max")
-                        elif kind == "hold":
-                            added = driver(port, rf, "min") - driver(clock, "rise", "max")
+                    related, tables = arc
+                    for rf in ("rise", "fall"):
+                        if timing_type == "rising_edge":
+                            # OpenSTA looks the table up at the load plus the
+                            # pin's own capacitance; the min model is shifted
+                            # for that sum, the max model for the load alone
+                            key = "cell_rise" if rf == "rise" else "cell_fall"
+                            load = loads.get(port, 5.0)
+                            own = pins.get(port, (None, 0.0))[1]
+                            value = at_load(*tables[key], load + own if side == "min" else load)
+                            readings[(side, kind, port, rf)] = at_load(*tables[key], load + own)
                         else:
-                            added = -driver(clock, "rise", "max")
-                        if kind != "output_late":
-                            drivers[port] = max(drivers.get(port, 0.0), driver(port, rf, "max"))
-                        drivers[clock] = driver(clock, "rise", "max")
-                    except KeyError as error:
-                        missing.append(str(error))
-                        continue
-                    difference = value - repeat[(kind, port, rf)][2]
-                    group = re.sub(r"\[\d+\]", "[*]", port) + " " + timing_type
-                    entry = spread[group]
-                    entry[0] += 1
-                    if abs(difference) > abs(entry[1]):
-                        entry[1] = difference
-                    if abs(difference - added) > abs(entry[2]):
-                        entry[2] = difference - added
-        for port in ASYNC_INPUTS:
-            if (port, "setup_rising") in arcs:
-                fail("liberty", f"{corner}: the asynchronous input {port} has a setup arc")
-        if missing:
-            fail("liberty", f"{corner}: {len(missing)} budgeted arcs missing, e.g. {missing[:4]}")
-        worst = max((abs(v[2]) for v in spread.values()), default=math.inf)
-        raw = max((abs(v[1]) for v in spread.values()), default=math.inf)
-        for group, (count, largest, left) in sorted(spread.items()):
-            marker = "  " if abs(left) <= TOLERANCE else "> "
-            print(f"  {marker}{group:32s} {count:5d} arcs, against sign-off {largest:+6.1f} ps, "
-                  f"{left:+5.1f} ps with the drivers added")
-        clock_drivers = {c: drivers[c] for c in ("clk", "ring_clk") if c in drivers}
-        data_drivers = [v for k, v in drivers.items() if k not in clock_drivers]
-        if data_drivers:
-            note(f"liberty {corner}: outside drivers in sign-off's figures: clocks "
-                 + ", ".join(f"{c} {v:.1f} ps" for c, v in clock_drivers.items())
-                 + f", data inputs {min(data_drivers):.1f} to {max(data_drivers):.1f} ps")
-        if worst > TOLERANCE:
-            fail("liberty", f"{corner}: an arc differs from sign-off's port timing by {worst:.1f} ps with "
-                            f"the outside drivers added (tolerance {TOLERANCE} ps)")
-        else:
-            note(f"liberty {corner}: {sum(v[0] for v in spread.values())} arc values within {worst:.1f} ps "
-                 f"of sign-off's port timing with the outside drivers added, {raw:.1f} ps without")
+                            key = "rise_constraint" if rf == "rise" else "fall_constraint"
+                            value = tables[key][1][0]
+                            readings[(side, kind, port, rf)] = value
+                        values[(side, kind, port, rf)] = value
+                        if (kind, port, rf) not in repeat or (kind, port, rf) not in model:
+                            missing.append(f"{port} {kind} {rf} (not timed)")
+                            continue
+                        if abs(value - model[(kind, port, rf)][2]) > 0.01:
+                            fail("liberty", f"{label}: {port} {timing_type} {rf} {value:.2f} ps, its port "
+                                            f"timing {model[(kind, port, rf)][2]:.2f} ps")
+                        try:
+                            if kind == "setup":
+                                added = driver(clock, "rise", "min") - driver(port, rf, "max")
+                            elif kind == "hold":
+                                added = driver(port, rf, "min") - driver(clock, "rise", "max")
+                            else:
+                                added = -driver(clock, "rise", side)
+                            if not kind.startswith("output"):
+                                drivers[port] = max(drivers.get(port, 0.0), driver(port, rf, "max"))
+                            drivers[clock] = driver(clock, "rise", "max")
+                        except KeyError as error:
+                            missing.append(str(error))
+                            continue
+                        difference = value - repeat[(kind, port, rf)][2]
+                        group = re.sub(r"\[\d+\]", "[*]", port) + " " + timing_type
+                        entry = spread[group]
+                        entry[0] += 1
+                        if abs(difference) > abs(entry[1]):
+                            entry[1] = difference
+                        if abs(difference - added) > abs(entry[2]):
+                            entry[2] = difference - added
+            for port in ASYNC_INPUTS:
+                if (port, "setup_rising") in arcs:
+                    fail("liberty", f"{label}: the asynchronous input {port} has a setup arc")
+            if missing:
+                fail("liberty", f"{label}: {len(missing)} budgeted arcs missing, e.g. {missing[:4]}")
+            worst = max((abs(v[2]) for v in spread.values()), default=math.inf)
+            raw = max((abs(v[1]) for v in spread.values()), default=math.inf)
+            for group, (count, largest, left) in sorted(spread.items()):
+                marker = "  " if abs(left) <= TOLERANCE else "> "
+                print(f"  {marker}{group:32s} {count:5d} arcs, against sign-off {largest:+6.1f} ps, "
+                      f"{left:+5.1f} ps with the drivers added")
+            clock_drivers = {c: drivers[c] for c in ("clk", "ring_clk") if c in drivers}
+            data_drivers = [v for k, v in drivers.items() if k not in clock_drivers]
+            if data_drivers and side == "max":
+                note(f"liberty {corner}: outside drivers in sign-off's figures: clocks "
+                     + ", ".join(f"{c} {v:.1f} ps" for c, v in clock_drivers.items())
+                     + f", data inputs {min(data_drivers):.1f} to {max(data_drivers):.1f} ps")
+            if worst > TOLERANCE:
+                fail("liberty", f"{label}: an arc differs from sign-off's port timing by {worst:.1f} ps with "
+                                f"the outside drivers added (tolerance {TOLERANCE} ps)")
+            else:
+                note(f"liberty {label}: {sum(v[0] for v in spread.values())} arc values within {worst:.1f} ps "
+                     f"of sign-off's port timing with the outside drivers added, {raw:.1f} ps without")
+            outputs = [v for k, v in spread.items() if k.endswith(" rising_edge")]
+            if outputs:
+                note(f"liberty {label}: {'late' if side == 'max' else 'early'} clock to output, "
+                     f"{sum(v[0] for v in outputs)} values within {max(abs(v[2]) for v in outputs):.1f} ps "
+                     f"of sign-off's with the outside drivers added, {max(abs(v[1]) for v in outputs):.1f} ps without")
         early = [v[2] for k, v in repeat.items() if k[0] == "output_early"]
         late = [v[2] for k, v in repeat.items() if k[0] == "output_late"]
         if early and late:
             note(f"liberty {corner}: clock to output {min(early):.1f} ps earliest, {max(late):.1f} ps latest "
-                 f"(the model carries the late figure)")
+                 f"in sign-off's figures")
+        if len(models) == 2:
+            read_pair(corner, models, budgets, loads, values, readings)
     # The chip's timer reads each model
-    libs = sorted(views.glob(f"{DESIGN}_*_*v_*c.lib"))
+    libs = sorted(views.glob(f"{DESIGN}_*_*v_*c.lib")) + sorted(views.glob(f"{DESIGN}_*_*v_*c_min.lib"))
     script = "".join(f"read_liberty {lib}\n" for lib in libs)
     script += f"puts \"cells [llength [get_lib_cells */{DESIGN}]]\"\n"
-    try:
-        result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit"], input=script, text=True,
-                                capture_output=True, timeout=300)
-        output = result.stdout + result.stderr
-    except (OSError, subprocess.TimeoutExpired) as error:
-        output = str(error)
+    output = run_sta(script)
     if f"cells {len(libs)}" not in output or "Error" in output:
         fail("liberty", f"OpenSTA did not read the models: {output.strip()[-300:]}")
     else:
@@ -511,6 +544,119 @@ def check_liberty(views, signoff_dir, lef_pins):
         lef_signal = {n for n, (use, _) in lef_pins.items() if use == "SIGNAL"}
         if lef_signal != {p for p in lib_pins if p not in ("VDD", "VSS")}:
             fail("liberty", f"pins differ from the LEF: {sorted(lef_signal ^ lib_pins)[:5]}")
+
+
+def run_sta(script):
+    try:
+        result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit"], input=script, text=True,
+                                capture_output=True, timeout=300)
+        return result.stdout + result.stderr
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return str(error)
+
+
+def read_pair(corner, models, budgets, loads, values, readings):
+    """Both models of a corner read by OpenSTA with -max and -min, as a chip timer reads them"""
+    print(f"liberty {corner}: OpenSTA with read_liberty -max and -min on a wrapper of the block")
+    pins = models["max"][2]
+    buses = defaultdict(list)
+    for pin, (direction, _) in pins.items():
+        match = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+        buses[match.group(1) if match else pin].append((int(match.group(2)) if match else None, direction))
+    declarations = []
+    for name, bits in sorted(buses.items()):
+        indices = [bit for bit, _ in bits if bit is not None]
+        width = f"[{max(indices)}:{min(indices)}] " if indices else ""
+        declarations.append(f"  {bits[0][1]} {width}{name};")
+    connections = ",\n    ".join(f".{name}({name})" for name in sorted(buses))
+    wrapper = (f"module views_top ({', '.join(sorted(buses))});\n" + "\n".join(declarations)
+               + f"\n  {DESIGN} u_block (\n    {connections});\nendmodule\n")
+
+    # Ports delayed by 0 and loaded as the budgets load them, with propagated
+    # clocks at the block's clock pins, so that each arrival and margin is an
+    # arc of the model that OpenSTA chose for that side
+    inputs, outputs = defaultdict(list), defaultdict(list)
+    for (port, side), (command, clock, _) in sorted(budgets.items()):
+        if side == "-max":
+            (inputs if command == "set_input_delay" else outputs)[clock].append(port)
+    with tempfile.TemporaryDirectory() as work:
+        netlist = Path(work) / "views_top.v"
+        netlist.write_text(wrapper)
+        script = [f"read_liberty -max {models['max'][0]}", f"read_liberty -min {models['min'][0]}",
+                  f"read_verilog {netlist}", "link_design views_top",
+                  "create_clock -name clk -period 909 [get_ports clk]",
+                  "create_clock -name ring_clk -period 5000 [get_ports ring_clk]",
+                  "set_propagated_clock [all_clocks]"]
+        for clock, ports in inputs.items():
+            script.append(f"set_input_delay 0 -clock {clock} [get_ports {{{' '.join(ports)}}}]")
+        for clock, ports in outputs.items():
+            script.append(f"set_output_delay 0 -clock {clock} [get_ports {{{' '.join(ports)}}}]")
+            for port in ports:
+                script.append(f"set_load {loads.get(port, 5.0):.4f} [get_ports {{{port}}}]")
+        all_inputs = " ".join(p for ports in inputs.values() for p in ports)
+        all_outputs = " ".join(p for ports in outputs.values() for p in ports)
+        script += [
+            "proc ps { seconds } { format %.3f [expr { $seconds * 1e12 }] }",
+            f"set inputs [get_ports {{{all_inputs}}}]",
+            f"set outputs [get_ports {{{all_outputs}}}]",
+            "foreach side { min max } {",
+            "  foreach rf { rise fall } {",
+            "    foreach end [find_timing_paths -path_delay $side -${rf}_to $outputs -group_path_count 100000 "
+            "-endpoint_path_count 1] {",
+            "      puts \"timed $side $rf [get_full_name [$end pin]] [ps [$end data_arrival_time]]\"",
+            "    }",
+            "    foreach end [find_timing_paths -path_delay $side -${rf}_from $inputs -group_path_count 100000 "
+            "-endpoint_path_count 1] {",
+            "      puts \"timed $side $rf [get_full_name [$end pin]] [ps [$end margin]]\"",
+            "    }",
+            "  }",
+            "}",
+            "puts \"pair timed\"",
+        ]
+        output = run_sta("\n".join(script) + "\n")
+    if "pair timed" not in output or "Error" in output:
+        fail("liberty", f"{corner}: OpenSTA did not time the min and max models together: {output.strip()[-300:]}")
+        return
+
+    # Min paths and hold margins must come from the min model, max paths and
+    # setup margins from the max model
+    timed = {}
+    for line in output.splitlines():
+        fields = line.split()
+        if len(fields) != 5 or fields[0] != "timed":
+            continue
+        _, side, rf, pin, value = fields
+        if pin.startswith("u_block/"):
+            kind = "hold" if side == "min" else "setup"
+            pin = pin[len("u_block/"):]
+        else:
+            kind = "output_early" if side == "min" else "output_late"
+        timed[(side, kind, pin, rf)] = float(value)
+    wrong, untimed = [], []
+    for key, value in sorted(readings.items()):
+        side, kind, port, rf = key
+        if (side, kind) not in (("max", "setup"), ("min", "hold"), ("max", "output_late"), ("min", "output_early")):
+            continue
+        if key not in timed:
+            untimed.append(f"{port} {kind} {rf}")
+        elif abs(timed[key] - value) > 0.05:
+            wrong.append(f"{port} {kind} {rf} {timed[key]:.2f} ps, the {side} model's {value:.2f} ps")
+    if untimed:
+        fail("liberty", f"{corner}: OpenSTA did not time {len(untimed)} arcs of the pair, e.g. {untimed[:3]}")
+    if wrong:
+        fail("liberty", f"{corner}: OpenSTA with read_liberty -min/-max gives {len(wrong)} arcs not as the "
+                        f"models hold them, e.g. {wrong[:3]}")
+    if not untimed and not wrong:
+        counts = Counter(key[1] for key in timed)
+        print(f"  {len(timed)} arcs as the models hold them: early clock to output {counts['output_early']} and "
+              f"hold {counts['hold']} from the min model, late clock to output {counts['output_late']} and "
+              f"setup {counts['setup']} from the max model")
+    later = [(timed[key] - values[key], key[2]) for key in timed
+             if key[1] == "output_late" and key in values]
+    if later:
+        most, port = max(later)
+        note(f"liberty {corner}: OpenSTA reads the late clock to output up to {most:.1f} ps later than the max "
+             f"model's figure at the budgets' load ({port}), since it adds the pin's own capacitance")
 
 
 # ----------------------------------------------------------------------------

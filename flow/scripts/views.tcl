@@ -2,10 +2,10 @@
 # views.tcl  Hand-off views of the final database, one session a task
 # ============================================================================
 # FLOW_VIEW_TASK is either "timing", whose session holds one corner (CORNERS)
-# and writes its SPEF, the raw timing model and the port timing that
-# liberty_patch.py puts into the model, or a mode (func, shift), whose session
-# reads the slow corner's SPEF and writes that mode's SDC (and, for func, the
-# abstract and the netlists).
+# and writes its SPEF, the raw timing model and the port timing from which
+# liberty_patch.py writes the corner's max and min models, or a mode (func,
+# shift), whose session reads the slow corner's SPEF and writes that mode's
+# SDC (and, for func, the abstract and the netlists).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -89,8 +89,9 @@ if { $drivers } {
   rename sdc_set_driving_cell set_driving_cell
   set port_file $views/${design}_${name}_ports.tsv
 
-  # The raw model: OpenSTA's arcs at this corner. Its constraints, delays and
-  # clock insertion are replaced by the ports' own timing below.
+  # The raw model: OpenSTA's arcs at this corner, late only. Its constraints,
+  # delays and clock insertion are replaced by the ports' own timing below,
+  # the late clock-to-output in the max model and the early in the min model.
   write_timing_model -library_name ${design}_$name $views/${design}_${name}_raw.lib
 }
 

@@ -3,8 +3,9 @@
 # views_bad.py  Bad hand-off views, one edit each, that check_views.py must fail
 # ============================================================================
 # python3 views_bad.py VIEWS_DIR CASE_DIR NAME  builds CASE_DIR as VIEWS_DIR
-# (links) with one file edited; python3 views_bad.py --list  names the cases,
-# each with the check section and the words of the finding that must catch it.
+# (links) with one file edited or left out; python3 views_bad.py --list  names
+# the cases, each with the check section and the words of the finding that
+# must catch it.
 # ============================================================================
 
 import re
@@ -15,7 +16,7 @@ D = "sisteron_lbist"
 
 
 def sub(pattern, replacement, count=1, flags=re.M):
-    def edit(text):
+    def edit(text, source):
         new, done = re.subn(pattern, replacement, text, count=count, flags=flags)
         if done == 0:
             raise SystemExit(f"views_bad: '{pattern}' matches nothing")
@@ -23,18 +24,41 @@ def sub(pattern, replacement, count=1, flags=re.M):
     return edit
 
 
-def drop_hold_arc(text):
-    # The hold arc of hs_req_valid in the model
-    start = text.index('pin("hs_req_valid")')
-    arc = text.index("timing_type : hold_rising;", start)
-    open_ = text.rindex("timing()", start, arc)
-    depth, i = 0, text.index("{", open_)
-    while True:
-        depth += {"{": 1, "}": -1}.get(text[i], 0)
-        i += 1
-        if depth == 0:
-            break
-    return text[:open_] + text[i:]
+def drop_arc(pin, timing_type):
+    def edit(text, source):
+        start = text.index(f'pin("{pin}")')
+        arc = text.index(f"timing_type : {timing_type};", start)
+        open_ = text.rindex("timing()", start, arc)
+        depth, i = 0, text.index("{", open_)
+        while True:
+            depth += {"{": 1, "}": -1}.get(text[i], 0)
+            i += 1
+            if depth == 0:
+                break
+        return text[:open_] + text[i:]
+    return edit
+
+
+def shift_table(pin, table, delta):
+    def edit(text, source):
+        start = text.index(f'pin("{pin}")')
+        values = text.index('values("', text.index(f"{table}(", start)) + len('values("')
+        end = text.index('"', values)
+        shifted = ",".join(f"{float(v) + delta:.5f}" for v in text[values:end].split(","))
+        return text[:values] + shifted + text[end:]
+    return edit
+
+
+def late_as_min(library):
+    # The late figures under the min model's name
+    def edit(text, source):
+        late = (source / f"{library}.lib").read_text()
+        return re.sub(r"^library \((\w+)\)", r"library (\1_min)", late, count=1, flags=re.M)
+    return edit
+
+
+def removed(text, source):
+    return None
 
 
 CASES = {
@@ -46,8 +70,16 @@ CASES = {
     "liberty_setup_off": (f"{D}_ss_0p63v_100c.lib",
                           sub(r'(timing_type : setup_rising;\n\s*rise_constraint\(scalar\) \{\n\s*values\(")([-\d.]+)',
                               lambda m: f"{m.group(1)}{float(m.group(2)) + 20:.5f}"), "liberty", "setup_rising rise"),
-    "liberty_arc_missing": (f"{D}_tt_0p70v_25c.lib", drop_hold_arc, "liberty", "hs_req_valid hold_rising"),
+    "liberty_arc_missing": (f"{D}_tt_0p70v_25c.lib", drop_arc("hs_req_valid", "hold_rising"), "liberty",
+                            "hs_req_valid hold_rising"),
     "liberty_name": (f"{D}_ff_0p77v_0c.lib", sub(r"^library \(\w+\)", f"library ({D}_FF)"), "liberty", "library sisteron_lbist_FF"),
+    "liberty_early_off": (f"{D}_ss_0p63v_100c_min.lib", shift_table("hs_req_ready", "cell_rise", 20.0), "liberty",
+                          "SS min: hs_req_ready rising_edge rise"),
+    "liberty_early_is_late": (f"{D}_tt_0p70v_25c_min.lib", late_as_min(f"{D}_tt_0p70v_25c"), "liberty",
+                              "TT min: an arc differs from sign-off's port timing"),
+    "liberty_early_arc_missing": (f"{D}_ss_0p63v_100c_min.lib", drop_arc("scan_out[3]", "rising_edge"), "liberty",
+                                  "SS min: 1 budgeted arcs missing, e.g. ['scan_out[3] rising_edge']"),
+    "liberty_min_missing": (f"{D}_ff_0p77v_0c_min.lib", removed, "liberty", "FF: no sisteron_lbist_ff_0p77v_0c_min.lib"),
     "signoff_slack_off": (f"{D}_SS_signoff_ports.tsv",
                           sub(r"^(output_late\tcg_en\[0\]\tclk\trise\tmax\t)([-\d.]+)",
                               lambda m: f"{m.group(1)}{float(m.group(2)) + 5:.3f}"), "liberty", "cg_en[0] max"),
@@ -65,17 +97,19 @@ def main():
         return
     source, target, name = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3]
     edited, edit, _, _ = CASES[name]
+    if not (source / edited).is_file():
+        raise SystemExit(f"views_bad: no {edited} in {source}")
     target.mkdir(parents=True, exist_ok=True)
     for path in source.iterdir():
         link = target / path.name
         if link.exists() or link.is_symlink():
             link.unlink()
-        if path.name == edited:
-            link.write_text(edit(path.read_text()))
-        else:
+        if path.name != edited:
             link.symlink_to(path.resolve())
-    if not (target / edited).is_file() or (target / edited).is_symlink():
-        raise SystemExit(f"views_bad: no {edited} in {source}")
+            continue
+        text = edit(path.read_text(), source)
+        if text is not None:
+            link.write_text(text)
 
 
 if __name__ == "__main__":
