@@ -280,8 +280,9 @@ Each corner's min model (section 10) carries the earliest clock-to-output of
 every output, and its max model the latest. A chip timer that reads the two
 with ``read_liberty -min`` and ``read_liberty -max`` (OpenSTA) therefore
 checks hold at the registers that take the block's outputs against the
-earliest figures. It takes the hold time at the block's inputs from the min
-model as well, and the setup time from the max model.
+earliest figures and setup against the latest. It takes the hold time at the
+block's inputs from the min model as well, and the setup time from the max
+model.
 
 10 Hand-off views
 =================
@@ -325,9 +326,7 @@ View                                        Content
 The Liberty arcs are the block's port timing at that corner, taken from the
 same paths that sign-off judges. Sign-off counts the BUFx8 and BUFx2
 drivers that the budgets assume outside the block; the model leaves them out,
-so that the chip's timer adds the chip's own drivers. With those drivers
-added back, every arc agrees with sign-off's timing of its port within
-3.8 ps at SS, 1.1 ps at TT and 0.3 ps at FF (release run). The asynchronous
+so that the chip's timer adds the chip's own drivers. The asynchronous
 resets have no arc, and the models carry no power; the block's power is
 given with its sign-off run (runs/, release record).
 
@@ -337,20 +336,30 @@ clock-to-output tables, which give the late figure in the max model and the
 early figure in the min model. OpenSTA takes the setup time at an input from
 the max model and the hold time from the min model, so both models carry the
 same setup and hold arcs. The min library is named as the max library with
-``_min`` added. With the clock driver added back, every early arc agrees with
-sign-off's hold timing of its output within 0.1 ps at each corner
-(``make check-views`` on the release build). The check also reads each pair
-with OpenSTA on a wrapper of the block, and every early arc and hold time is
-taken from the min model, every late arc and setup time from the max model.
+``_min`` added.
 
 OpenSTA looks a clock-to-output table up at the load on the port plus the
 model's own capacitance at the output pin, which is the block's wire to the
-port (up to 33.9 fF on ``ring_out_data``). The min model's tables are set for
-that sum, so that OpenSTA reads the early figure with the budgets' 5 fF. The
-max model's tables give the late figure at 5 fF alone, so OpenSTA reads a
-later clock-to-output from them than sign-off's, by up to 86.6 ps at SS,
-56.2 ps at TT and 39.3 ps at FF (``ring_out_data``). This is pessimistic for
-setup at the chip's registers.
+port (up to 33.9 fF on ``ring_out_data``). The tables of both models are set
+for that sum, so that OpenSTA reads the port's late and early figures with
+the budgets' 5 fF. The setup and hold arcs are scalars, so the capacitance
+of an input pin enters only the delay of the chip's driver.
+
+``make check-views`` reads each pair with OpenSTA on a wrapper of the block,
+with the budgets' loads and without the outside drivers. Every early
+clock-to-output and hold time is taken from the min model, and every late
+clock-to-output and setup time from the max model. The table below gives
+the largest difference between what OpenSTA reads and sign-off's timing of
+the port once the outside drivers are added back, and in brackets the
+largest before they are added (release build, OpenSTA less sign-off, in ps).
+
+======  ======================  ======================  ===============  ===============
+Corner  Late clock-to-output    Early clock-to-output   Setup            Hold
+======  ======================  ======================  ===============  ===============
+SS      -0.7 (-11.8)            -0.1 (-10.3)            +3.8 (-15.4)     +2.7 (+11.0)
+TT      0.0 (-7.0)              -0.1 (-6.2)             +1.1 (-9.9)      +1.0 (+7.3)
+FF      +0.2 (-4.6)             0.0 (-4.1)              +0.3 (-6.7)      +0.3 (+5.0)
+======  ======================  ======================  ===============  ===============
 
 11 Figures that rest on the typical-only SRAM views
 ===================================================

@@ -17,7 +17,9 @@
 #            TOLERANCE of the port's timing in the session that repeats
 #            sign-off (whose slacks must equal sign-off's own); each pair read
 #            by OpenSTA with -max and -min on a wrapper of the block, its min
-#            paths and hold times from the min model
+#            paths and hold times from the min model, and every figure that
+#            it reads, with the outside drivers added back, within TOLERANCE
+#            of sign-off's
 #   netlist  the same cells as the GDS (taps, fill and decap only in the
 #            supply netlist; the GDS's via cells are no instances), the same
 #            ports as the LEF and the Liberty
@@ -433,7 +435,7 @@ def check_liberty(views, signoff_dir, lef_pins):
                 raise KeyError(f"no load arrival of {port}")
             return repeat[key][2] - model[key][2]
 
-        values, readings = {}, {}
+        values, signoff = {}, {}
         for side, (path, arcs, pins) in models.items():
             label = corner if side == "max" else f"{corner} min"
             output_kind = "output_late" if side == "max" else "output_early"
@@ -457,17 +459,13 @@ def check_liberty(views, signoff_dir, lef_pins):
                     for rf in ("rise", "fall"):
                         if timing_type == "rising_edge":
                             # OpenSTA looks the table up at the load plus the
-                            # pin's own capacitance; the min model is shifted
-                            # for that sum, the max model for the load alone
+                            # pin's own capacitance
                             key = "cell_rise" if rf == "rise" else "cell_fall"
-                            load = loads.get(port, 5.0)
                             own = pins.get(port, (None, 0.0))[1]
-                            value = at_load(*tables[key], load + own if side == "min" else load)
-                            readings[(side, kind, port, rf)] = at_load(*tables[key], load + own)
+                            value = at_load(*tables[key], loads.get(port, 5.0) + own)
                         else:
                             key = "rise_constraint" if rf == "rise" else "fall_constraint"
                             value = tables[key][1][0]
-                            readings[(side, kind, port, rf)] = value
                         values[(side, kind, port, rf)] = value
                         if (kind, port, rf) not in repeat or (kind, port, rf) not in model:
                             missing.append(f"{port} {kind} {rf} (not timed)")
@@ -488,6 +486,7 @@ def check_liberty(views, signoff_dir, lef_pins):
                         except KeyError as error:
                             missing.append(str(error))
                             continue
+                        signoff[(side, kind, port, rf)] = (repeat[(kind, port, rf)][2], added)
                         difference = value - repeat[(kind, port, rf)][2]
                         group = re.sub(r"\[\d+\]", "[*]", port) + " " + timing_type
                         entry = spread[group]
@@ -530,7 +529,7 @@ def check_liberty(views, signoff_dir, lef_pins):
             note(f"liberty {corner}: clock to output {min(early):.1f} ps earliest, {max(late):.1f} ps latest "
                  f"in sign-off's figures")
         if len(models) == 2:
-            read_pair(corner, models, budgets, loads, values, readings)
+            read_pair(corner, models, budgets, loads, values, signoff)
     # The chip's timer reads each model
     libs = sorted(views.glob(f"{DESIGN}_*_*v_*c.lib")) + sorted(views.glob(f"{DESIGN}_*_*v_*c_min.lib"))
     script = "".join(f"read_liberty {lib}\n" for lib in libs)
@@ -555,7 +554,7 @@ def run_sta(script):
         return str(error)
 
 
-def read_pair(corner, models, budgets, loads, values, readings):
+def read_pair(corner, models, budgets, loads, values, signoff):
     """Both models of a corner read by OpenSTA with -max and -min, as a chip timer reads them"""
     print(f"liberty {corner}: OpenSTA with read_liberty -max and -min on a wrapper of the block")
     pins = models["max"][2]
@@ -633,7 +632,7 @@ def read_pair(corner, models, budgets, loads, values, readings):
             kind = "output_early" if side == "min" else "output_late"
         timed[(side, kind, pin, rf)] = float(value)
     wrong, untimed = [], []
-    for key, value in sorted(readings.items()):
+    for key, value in sorted(values.items()):
         side, kind, port, rf = key
         if (side, kind) not in (("max", "setup"), ("min", "hold"), ("max", "output_late"), ("min", "output_early")):
             continue
@@ -651,12 +650,42 @@ def read_pair(corner, models, budgets, loads, values, readings):
         print(f"  {len(timed)} arcs as the models hold them: early clock to output {counts['output_early']} and "
               f"hold {counts['hold']} from the min model, late clock to output {counts['output_late']} and "
               f"setup {counts['setup']} from the max model")
-    later = [(timed[key] - values[key], key[2]) for key in timed
-             if key[1] == "output_late" and key in values]
-    if later:
-        most, port = max(later)
-        note(f"liberty {corner}: OpenSTA reads the late clock to output up to {most:.1f} ps later than the max "
-             f"model's figure at the budgets' load ({port}), since it adds the pin's own capacitance")
+
+    # What OpenSTA reads against sign-off's port timing, with the outside
+    # drivers added back
+    spread = {kind: [0, 0.0, 0.0] for kind in ("output_late", "output_early", "setup", "hold")}
+    far = []
+    for key, reading in sorted(timed.items()):
+        if key not in signoff:
+            continue
+        figure, added = signoff[key]
+        difference = reading - figure
+        entry = spread[key[1]]
+        entry[0] += 1
+        if abs(difference) > abs(entry[1]):
+            entry[1] = difference
+        if abs(difference - added) > abs(entry[2]):
+            entry[2] = difference - added
+        if abs(difference - added) > TOLERANCE:
+            far.append((abs(difference - added), f"{key[2]} {key[1]} {key[3]} {difference - added:+.1f} ps"))
+    names = {"output_late": "late clock to output", "output_early": "early clock to output",
+             "setup": "setup", "hold": "hold"}
+    for kind, (count, largest, left) in spread.items():
+        marker = "  " if abs(left) <= TOLERANCE else "> "
+        print(f"  {marker}{names[kind]:32s} {count:5d} read, against sign-off {largest:+6.1f} ps, "
+              f"{left:+5.1f} ps with the drivers added")
+    if far:
+        fail("liberty", f"{corner}: OpenSTA reads {len(far)} figures of the pair more than {TOLERANCE} ps from "
+                        f"sign-off's port timing with the outside drivers added, e.g. "
+                        f"{[text for _, text in sorted(far, reverse=True)[:3]]}")
+    elif any(count == 0 for count, _, _ in spread.values()):
+        fail("liberty", f"{corner}: OpenSTA read no figure of the pair to compare with sign-off's for "
+                        f"{[names[k] for k, v in spread.items() if v[0] == 0]}")
+    else:
+        note(f"liberty {corner}: OpenSTA reads the pair within "
+             f"{max(abs(v[2]) for v in spread.values()):.1f} ps of sign-off's port timing with the outside drivers "
+             f"added (late clock to output {abs(spread['output_late'][2]):.1f} ps, early "
+             f"{abs(spread['output_early'][2]):.1f} ps), {max(abs(v[1]) for v in spread.values()):.1f} ps without")
 
 
 # ----------------------------------------------------------------------------

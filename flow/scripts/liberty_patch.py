@@ -8,9 +8,9 @@
 # corner (ports.tsv); this script writes those figures into the raw model:
 #   setup_rising, hold_rising  scalar constraints, rising and falling data
 #   rising_edge                cell_rise and cell_fall tables, shifted so that
-#                              at the budgets' load (in the min model plus
-#                              the pin's own capacitance) they equal the
-#                              clock-to-output; slopes and transitions kept
+#                              at the budgets' load plus the pin's own
+#                              capacitance they equal the clock-to-output;
+#                              slopes and transitions kept
 #   min/max_clock_tree_path    clock insertion to the register clock pins
 # Two models are written for each corner. The max model carries the late
 # clock-to-output and the min model the early one, so that a chip timer reads
@@ -160,10 +160,10 @@ def patch_model(text, side, library, design, corner, timing, insertion, area, lo
             body = "\n".join(group)
             kind = re.search(r"timing_type\s*:\s*(\w+);", body).group(1)
             # OpenSTA adds an output pin's own capacitance (the block's wire
-            # to the port) to the load that it looks the table up at. The min
-            # model is shifted at that sum, so that a chip timer reads the
-            # early figure; the max model keeps the budgets' load alone.
-            total = load + capacitance.get(pin, 0.0) if side == "min" else load
+            # to the port) to the load that it looks the table up at, so
+            # both models are shifted at that sum to read the port's figure
+            # with the budgets' load.
+            total = load + capacitance.get(pin, 0.0)
             patched = patch_group(group, kind, side, pin, timing, insertion, total, stats, used)
             if patched is None:
                 removed.append(f"{pin} {kind}")

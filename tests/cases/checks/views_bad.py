@@ -57,6 +57,38 @@ def late_as_min(library):
     return edit
 
 
+def at_pin_load_alone(load):
+    # Clock-to-output tables that give the port's figure at the load alone,
+    # so that OpenSTA, adding the pin's own capacitance, reads them late
+    def edit(text, source):
+        lines = text.split("\n")
+        own, index, edited = None, None, 0
+        for number, line in enumerate(lines):
+            if re.match(r"\s*pin\(", line):
+                own = None
+            match = re.match(r"\s*capacitance : ([\d.]+);", line)
+            if match and "direction : output;" in lines[number - 1]:
+                own = float(match.group(1))
+            match = re.match(r'\s*index_1\("([^"]+)"\);', line)
+            if match:
+                index = [float(v) for v in match.group(1).split(",")]
+            match = re.match(r'(\s*values\(")([^"]+)("\);)', line)
+            if match and own is not None and re.match(r"\s*cell_(rise|fall)\(", lines[number - 2]):
+                values = [float(v) for v in match.group(2).split(",")]
+                shift = interpolate(index, values, load + own) - interpolate(index, values, load)
+                lines[number] = match.group(1) + ",".join(f"{v + shift:.5f}" for v in values) + match.group(3)
+                edited += 1
+        if edited == 0:
+            raise SystemExit("views_bad: no clock-to-output table of an output pin")
+        return "\n".join(lines)
+    return edit
+
+
+def interpolate(index, values, x):
+    i = max(1, min(len(index) - 1, next((k for k, v in enumerate(index) if v >= x), len(index) - 1)))
+    return values[i - 1] + (values[i] - values[i - 1]) * (x - index[i - 1]) / (index[i] - index[i - 1])
+
+
 def removed(text, source):
     return None
 
@@ -79,6 +111,8 @@ CASES = {
                               "TT min: an arc differs from sign-off's port timing"),
     "liberty_early_arc_missing": (f"{D}_ss_0p63v_100c_min.lib", drop_arc("scan_out[3]", "rising_edge"), "liberty",
                                   "SS min: 1 budgeted arcs missing, e.g. ['scan_out[3] rising_edge']"),
+    "liberty_late_at_load": (f"{D}_ss_0p63v_100c.lib", at_pin_load_alone(5.0), "liberty",
+                             "SS: OpenSTA reads"),
     "liberty_min_missing": (f"{D}_ff_0p77v_0c_min.lib", removed, "liberty", "FF: no sisteron_lbist_ff_0p77v_0c_min.lib"),
     "signoff_slack_off": (f"{D}_SS_signoff_ports.tsv",
                           sub(r"^(output_late\tcg_en\[0\]\tclk\trise\tmax\t)([-\d.]+)",
