@@ -6,7 +6,7 @@ BACKEND_DONT_USE = DONT_USE_CELLS='$(call setup_value,FLOW_DONT_USE_CELLS)'
 ECO_RESULTS      = $(patsubst %/base,%/eco,$(RESULTS))
 VIEWS_DIR        = $(BUILD_DIR)/views
 VIEW_NAME       ?= sisteron_lbist
-VIEW_VARIANT    ?= eco
+VIEW_VARIANT    ?= ecc_log
 VIEW_RESULTS     = $(patsubst %/base,%/$(VIEW_VARIANT),$(RESULTS))
 
 # A stage is rebuilt when its own hooks change. The shared procedures and
@@ -65,8 +65,8 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/scripts/eco.tcl
 # ============================================================================
 # Hand-off views
 # ============================================================================
-# Every view comes from the database after the ECO, one OpenROAD session a
-# task: each corner writes its SPEF, raw timing model and port timing without
+# Every view of release 1.1 comes from the database after the ECC_LOG ECO
+# (VIEW_VARIANT=eco gives release 1.0's), one OpenROAD session a task: each corner writes its SPEF, raw timing model and port timing without
 # the outside drivers, and times the ports again as sign-off does, in a
 # session of each (with several corners loaded, a model takes the slow
 # corner's figures at the fast one too); each mode writes its SDC, and func
@@ -102,7 +102,7 @@ $(VIEWS_DIR)/$(VIEW_NAME).lef: $(VIEW_RESULTS)/6_final.gds $(VIEW_SCRIPTS)
 	ls -l $(VIEWS_DIR)
 
 # The views against the sign-off run of the same database (make signoff)
-VIEWS_SIGNOFF ?= $(BUILD_DIR)/signoff/sisteron_lbist/timing
+VIEWS_SIGNOFF ?= $(BUILD_DIR)/signoff/$(if $(filter eco,$(VIEW_VARIANT)),sisteron_lbist,sisteron_lbist_ecc_log)/timing
 .PHONY: check-views check-views-cases
 check-views: $(VIEWS_DIR)/$(VIEW_NAME).lef
 	PYTHON_EXE=$(PYTHON_EXE) python3 scripts/check_views.py $(VIEWS_DIR) $(VIEWS_SIGNOFF)
