@@ -195,10 +195,10 @@ before the ECO was made.
 No.   Failing case                                  Severity     Fix, or reason for none                   Covered by
 ====  ============================================  ===========  ========================================  ========================================
 22    The first draft chose the logged slice from   high         The log takes the stores' registered      The ECO's sign-off run (runs/13) times
-      the stores' unregistered outcome flags. The                flags and a copy of the syndromes         setup and hold of every new register in
-      path ran from each store's syndrome register               registered one cycle later, so every      both modes at every corner; the bench
-      through the decoder's outcome logic, the                   path into an entry starts at a register   runs check every logged row and
-      lowest-slice choice and the syndrome select                (136 new flops in all). A word is now     syndrome against the specification.
+      the stores' unregistered outcome flags. The                flags and a copy of the syndromes         every new register in both modes at
+      path ran from each store's syndrome register               registered one cycle later, so every      every corner (setup at SS still misses
+      through the decoder's outcome logic, the                   path into an entry starts at a register   by 21.8 ps there); the bench runs check
+      lowest-slice choice and the syndrome select                (136 new flops in all). A word is now     every logged row and syndrome.
       into the log, about 180 um across the die.                 logged four edges after the SRAM read
       The first ECO placement showed -189 ps on it               of its row.
       at the slow corner.

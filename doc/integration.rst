@@ -141,16 +141,30 @@ flops would be neither saved nor tested.
 --------------------------
 
 The block has 32 scan chains of its own, from ``scan_in[k]`` to
-``scan_out[k]``, each on one clock. Their clocks and lengths in the release
-run are listed below.
+``scan_out[k]``, each on one clock. In release 1.1 the ECO put the 136
+registers of ECC_LOG on ten of the ``clk`` chains, next to the nearest
+register of each, so that no chain grew past 300 flops. The clocks and
+lengths of release 1.1 are listed below.
 
-=============  ============  ==============  ======================================
-Chains         Clock         Flops each      Scan output
-=============  ============  ==============  ======================================
-0              ``clk``       256             as shifted in (even length)
-1 to 29        ``clk``       257             inverted (odd length)
-30, 31         ``ring_clk``  300             as shifted in (even length)
-=============  ============  ==============  ======================================
+=====================================  ============  ==============  =================================
+Chains                                 Clock         Flops each      Scan output
+=====================================  ============  ==============  =================================
+0                                      ``clk``       256             as shifted in (even length)
+1, 2, 4, 11, 13 to 21, 24 to 29        ``clk``       257             inverted (odd length)
+3, 5                                   ``clk``       258             as shifted in
+6                                      ``clk``       268             as shifted in
+7                                      ``clk``       260             as shifted in
+8                                      ``clk``       269             inverted
+9                                      ``clk``       300             as shifted in
+10                                     ``clk``       259             inverted
+12                                     ``clk``       288             as shifted in
+22, 23                                 ``clk``       273             inverted
+30, 31                                 ``ring_clk``  300             as shifted in (even length)
+=====================================  ============  ==============  =================================
+
+In release 1.0 chains 1 to 29 held 257 flops each. The order of every chain
+is listed in the ECO's ``scan_chains.txt`` (``build/flow/reports/``, variant
+``ecc_log``).
 
 The scan flops have an inverting output, so a chain of odd length gives its
 bits out inverted. The chip's test controller drives the chains as follows.
@@ -373,3 +387,19 @@ below rest on it and are estimates.
 * The block's power and its IR drop, which rests on the power.
 * The SRAMs' hold at their inputs (50 ps in the view), which set the hold
   buffers in their pin channels.
+
+12 Release 1.1
+==============
+
+Release 1.1 adds the register ECC_LOG (interface specification, section
+6.1) by an ECO on the database of release 1.0. For the chip nothing else
+changes: the outline, every pin, its layer and position, the M7 channels,
+the supply pins, the clocks and resets, the handshake and the port budgets
+are those of release 1.0. The new registers are clocked by ``clk`` from the
+leaves of the existing tree and cleared by the ``clk`` domain's reset; none
+of them drives a port. The ECO changed the scan chains of section 6.2 and
+the views of section 10, which are built from the ECO's database.
+The ECO's sign-off run (run 13) times every port against its budget at every
+corner again, and the views of section 10 carry that run's port timing. The
+figures printed in sections 9.2 and 10 are release 1.0's (run 12).
+
