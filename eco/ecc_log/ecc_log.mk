@@ -84,15 +84,9 @@ $(ECC_RESULTS)/6_0_ecc_log_placed.odb: $(ECO_RESULTS)/6_final.gds $(ECC_DIR)/del
 	  FLOW_ECO_SOURCE=$(ECO_RESULTS) FLOW_ECO_DELTA=$(ECC_DIR)/delta.json FLOW_ECO_CHAINS=$(REPORTS)/scan_chains.txt \
 	  $(ECC_ECO_SETTINGS) $(BACKEND_DONT_USE)
 
-# Start nets are routed FIXED for the ECO's routing and ROUTED again after it
-ECC_FIXED_NETS = $(ECC_REPORTS)/eco_fixed_nets.txt
-$(ECC_RESULTS)/6_final.gds: $(ECC_RESULTS)/6_0_ecc_log_placed.odb eco/ecc_log/eco_route.tcl eco/ecc_log/wire_type.py
-	openroad -python -exit eco/ecc_log/wire_type.py $(ECC_RESULTS)/6_0_ecc_log_placed.odb \
-	  $(ECC_RESULTS)/6_0_ecc_log_fixed.odb fixed $(ECC_FIXED_NETS)
+$(ECC_RESULTS)/6_final.gds: $(ECC_RESULTS)/6_0_ecc_log_placed.odb eco/ecc_log/eco_route.tcl
 	$(ORFS) run FLOW_VARIANT=ecc_log RUN_SCRIPT=$(CURDIR)/eco/ecc_log/eco_route.tcl RUN_LOG_NAME_STEM=6_0_ecc_log_route \
 	  $(BACKEND_DONT_USE)
-	openroad -python -exit eco/ecc_log/wire_type.py $(ECC_RESULTS)/6_0_ecc_log_routed.odb \
-	  $(ECC_RESULTS)/6_1_fill.odb routed $(ECC_FIXED_NETS)
 	$(ORFS) FLOW_VARIANT=ecc_log do-6_report do-gds $(BACKEND_DONT_USE)
 
 # ============================================================================

@@ -743,10 +743,10 @@ global_connect
 # ============================================================================
 # Routing of the changed nets
 # ============================================================================
-# Nets of every new cell lose their wires and are routed again; all others
-# keep theirs. The gaps beside the new cells are filled ahead of routing with
-# filler cells only: a decap's M1 shapes beside a start cell could take away
-# the access points that the router found for that cell's pins (DRT-1231).
+# Nets of every new cell lose their wires and get a new global route; the
+# detailed routing is done by eco_route.tcl. The gaps beside the new cells
+# are filled ahead of routing with filler cells only, so that no decap's M1
+# shapes come next to a start cell's pins.
 set touched [dict create]
 foreach inst $new_insts {
   foreach iterm [$inst getITerms] {
