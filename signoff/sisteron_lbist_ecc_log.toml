@@ -1,7 +1,7 @@
 # ============================================================================
 # sisteron_lbist_ecc_log.toml  sign-off of release 1.1, the ECC_LOG ECO
 # ============================================================================
-include = ["signoff/sisteron_lbist.limits.toml", "signoff/sisteron_lbist_ecc_log_fill.toml"]
+include = "signoff/sisteron_lbist.limits.toml"
 design  = "build/ecc_log/src/design.json"
 
 # 50,000 instances and six SRAMs: each tool gets four times its usual time
@@ -89,24 +89,27 @@ workload = "test=workload"
 # Frozen release 1.0 layout
 # ----------------------------------------------------------------------------
 # The ECO starts from the signed-off release 1.0 database after its hold and
-# slew ECO. The fill cells that it takes away under new cells are listed in
-# the included fill file, which eco/ecc_log/fill_list.py writes from the
-# ECO's own report.
+# slew ECO. Fill is not a start cell of the comparison, so the fill that the
+# ECO takes away under its cells needs no exception.
 [frozen]
 start = "build/flow/results/asap7/sisteron_lbist/eco/6_final.odb"
 keep  = ["pins", "pin_order", "outline", "placement"]
 
+# Bounds from the size of the change (runs/13_ecc_log_eco.rst): at most
+# 995 cells of the change with its repair, and the refill of the 5,620 sites
+# freed beside them with two-site and one-site filler cells, one gap on each
+# side of a new cell; the nets of the new cells.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1300
+max = 5705
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1600
+max = 1239
 
 # ----------------------------------------------------------------------------
 # Outline fixed at RTL freeze

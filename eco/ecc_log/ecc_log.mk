@@ -10,7 +10,7 @@ ECC_REPORTS    = $(patsubst %/base,%/ecc_log,$(REPORTS))
 ECC_PATCHES    = $(sort $(wildcard eco/ecc_log/*.patch))
 ECC_CONFIG     = signoff/sisteron_lbist_ecc_log.toml
 
-.PHONY: ecc-source ecc-synth ecc-delta ecc-eco ecc-sources ecc-unit ecc-fill-check ecc-own-checks
+.PHONY: ecc-source ecc-synth ecc-delta ecc-eco ecc-sources ecc-unit ecc-own-checks
 
 # ============================================================================
 # Patched copy of the sources
@@ -75,6 +75,7 @@ $(ECC_DIR)/delta.json: $(ECC_DIR)/synth.sum eco/ecc_log/eco_wrapper.sv eco/ecc_l
 # The ECO on the signed-off database, then its final report and GDS
 # ============================================================================
 ECC_ECO_SETTINGS = FLOW_ECO_TAP_BUFFER=BUFx2_ASAP7_75t_L FLOW_ECO_LEAF_SINKS=4 FLOW_ECO_SEARCH_ROWS=12 FLOW_ECO_PAD_SITES=1 \
+                   FLOW_ECO_SLEW_MARGIN=40 FLOW_ECO_MAX_WIRE=60 FLOW_ECO_PLACED_SETUP_MARGIN=110 \
                    FLOW_ECO_FILL_CELLS='FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL' \
                    FLOW_ECO_CHAIN_LIMIT=300
 ecc-eco: $(ECC_RESULTS)/6_final.gds
@@ -102,20 +103,9 @@ ecc-sources: $(ECC_STAMP)
 	signoff run $(ECC_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
 	  --out $(BUILD_DIR)/signoff/ecc_sources
 
-# The committed fill exceptions must be the ones that this build's ECO took
-# away; a list with one name missing must fail the comparison.
-ECC_FILL_LIST = signoff/sisteron_lbist_ecc_log_fill.toml
-ecc-fill-check: $(ECC_RESULTS)/6_final.gds
-	python3 eco/ecc_log/fill_list.py $(ECC_REPORTS)/eco_removed_fill.txt $(ECC_DIR)/fill_list.toml
-	cmp $(ECC_DIR)/fill_list.toml $(ECC_FILL_LIST) && echo "fill list equal to the ECO's"
-	sed '/^  "FILLER_/{x;s/^/x/;/^x$$/{x;d};x}' $(ECC_FILL_LIST) > $(ECC_DIR)/fill_list_bad.toml
-	if cmp -s $(ECC_DIR)/fill_list.toml $(ECC_DIR)/fill_list_bad.toml; then \
-	  echo "not caught: fill list with a name missing"; exit 1; else echo "caught: fill list with a name missing"; fi
-
 ecc-own-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory ecc-unit || status=1; \
-	$(MAKE) --no-print-directory ecc-fill-check || status=1; \
 	IN=$(ECC_RESULTS)/6_final.odb OUT=$(ECC_DIR)/placed_view.odb openroad -no_init -exit \
 	  eco/ecc_log/placed_view.tcl > $(ECC_DIR)/placed_view.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory own-checks FINAL_ODB=$(ECC_RESULTS)/6_final.odb \

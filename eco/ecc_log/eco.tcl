@@ -496,8 +496,10 @@ dict for { chain names } $after {
 # Timing repair of the change alone
 # ============================================================================
 # Every start cell and net is held, so that sizing and buffering act on the
-# change only. Wires are estimated from placement here; sign-off times the
-# routed result.
+# change only. Wires are estimated from placement here, and the routed wires
+# of the first build were slower by up to 77 ps on the entries' paths from
+# the far stores and gave 0.418 ns of slew against 0.32, so the repair keeps
+# a wide setup and slew margin and buffers long new wires.
 proc hold_start { value } {
   foreach inst [$::block getInsts] {
     if { [dict exists $::start_insts [$inst getName]] } {
@@ -513,8 +515,9 @@ proc hold_start { value } {
 hold_start 1
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin $::env(FLOW_SLEW_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
+repair_design -slew_margin $::env(FLOW_ECO_SLEW_MARGIN) -max_wire_length $::env(FLOW_ECO_MAX_WIRE) -verbose
+repair_timing -setup -setup_margin $::env(FLOW_ECO_PLACED_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal \
+  -skip_gate_cloning -verbose
 # A register that now follows a new one on its chain may take a hold buffer
 # ahead of its scan input.
 foreach inst $scan_successors {

@@ -6,8 +6,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_0_ecc_log_placed.odb
-set ::clock_tree_built 1
-source $::env(FLOW_SDC_FILE)
 
 # The detailed router's incremental mode did not finish on the ECO's 1,239
 # changed nets: in its third iteration it tiles the block with an offset at
@@ -38,5 +36,7 @@ if { ![design_is_routed] } {
 }
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
