@@ -95,21 +95,21 @@ workload = "test=workload"
 start = "build/flow/results/asap7/sisteron_lbist/eco/6_final.odb"
 keep  = ["pins", "pin_order", "outline", "placement"]
 
-# Bounds from the size of the change (runs/13_ecc_log_eco.rst): at most
-# 995 cells of the change with its repair, and the refill of the 5,620 sites
-# freed beside them with two-site and one-site filler cells, one gap on each
-# side of a new cell; the nets of the new cells.
+# Bounds from the size of the change (runs/13_ecc_log_eco.rst): the 679
+# mapped cells, a tap buffer for each of the 112 input bits, a scan buffer
+# for each of the 136 registers and a repair allowance of a tenth of the
+# mapped cells (fill is not counted); the 1,246 nets of the new cells.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 5705
+max = 995
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1239
+max = 1246
 
 # ----------------------------------------------------------------------------
 # Outline fixed at RTL freeze
