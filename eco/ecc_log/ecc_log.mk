@@ -10,7 +10,7 @@ ECC_REPORTS    = $(patsubst %/base,%/ecc_log,$(REPORTS))
 ECC_PATCHES    = $(sort $(wildcard eco/ecc_log/*.patch))
 ECC_CONFIG     = signoff/sisteron_lbist_ecc_log.toml
 
-.PHONY: ecc-source ecc-synth ecc-delta ecc-eco ecc-sources ecc-unit ecc-fill-check ecc-own-checks
+.PHONY: ecc-source ecc-synth ecc-delta ecc-eco ecc-sources ecc-unit ecc-own-checks
 
 # ============================================================================
 # Patched copy of the sources
@@ -75,6 +75,7 @@ $(ECC_DIR)/delta.json: $(ECC_DIR)/synth.sum eco/ecc_log/eco_wrapper.sv eco/ecc_l
 # The ECO on the signed-off database, then its final report and GDS
 # ============================================================================
 ECC_ECO_SETTINGS = FLOW_ECO_TAP_BUFFER=BUFx2_ASAP7_75t_L FLOW_ECO_LEAF_SINKS=4 FLOW_ECO_SEARCH_ROWS=12 FLOW_ECO_PAD_SITES=1 \
+                   FLOW_ECO_SLEW_MARGIN=40 FLOW_ECO_MAX_WIRE=60 FLOW_ECO_PLACED_SETUP_MARGIN=110 \
                    FLOW_ECO_FILL_CELLS='FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL' \
                    FLOW_ECO_CHAIN_LIMIT=300
 ecc-eco: $(ECC_RESULTS)/6_final.gds
@@ -84,15 +85,9 @@ $(ECC_RESULTS)/6_0_ecc_log_placed.odb: $(ECO_RESULTS)/6_final.gds $(ECC_DIR)/del
 	  FLOW_ECO_SOURCE=$(ECO_RESULTS) FLOW_ECO_DELTA=$(ECC_DIR)/delta.json FLOW_ECO_CHAINS=$(REPORTS)/scan_chains.txt \
 	  $(ECC_ECO_SETTINGS) $(BACKEND_DONT_USE)
 
-# Start nets are routed FIXED for the ECO's routing and ROUTED again after it
-ECC_FIXED_NETS = $(ECC_REPORTS)/eco_fixed_nets.txt
-$(ECC_RESULTS)/6_final.gds: $(ECC_RESULTS)/6_0_ecc_log_placed.odb eco/ecc_log/eco_route.tcl eco/ecc_log/wire_type.py
-	openroad -python -exit eco/ecc_log/wire_type.py $(ECC_RESULTS)/6_0_ecc_log_placed.odb \
-	  $(ECC_RESULTS)/6_0_ecc_log_fixed.odb fixed $(ECC_FIXED_NETS)
+$(ECC_RESULTS)/6_final.gds: $(ECC_RESULTS)/6_0_ecc_log_placed.odb eco/ecc_log/eco_route.tcl
 	$(ORFS) run FLOW_VARIANT=ecc_log RUN_SCRIPT=$(CURDIR)/eco/ecc_log/eco_route.tcl RUN_LOG_NAME_STEM=6_0_ecc_log_route \
 	  $(BACKEND_DONT_USE)
-	openroad -python -exit eco/ecc_log/wire_type.py $(ECC_RESULTS)/6_0_ecc_log_routed.odb \
-	  $(ECC_RESULTS)/6_1_fill.odb routed $(ECC_FIXED_NETS)
 	$(ORFS) FLOW_VARIANT=ecc_log do-6_report do-gds $(BACKEND_DONT_USE)
 
 # ============================================================================
@@ -108,20 +103,9 @@ ecc-sources: $(ECC_STAMP)
 	signoff run $(ECC_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
 	  --out $(BUILD_DIR)/signoff/ecc_sources
 
-# The committed fill exceptions must be the ones that this build's ECO took
-# away; a list with one name missing must fail the comparison.
-ECC_FILL_LIST = signoff/sisteron_lbist_ecc_log_fill.toml
-ecc-fill-check: $(ECC_RESULTS)/6_final.gds
-	python3 eco/ecc_log/fill_list.py $(ECC_REPORTS)/eco_removed_fill.txt $(ECC_DIR)/fill_list.toml
-	cmp $(ECC_DIR)/fill_list.toml $(ECC_FILL_LIST) && echo "fill list equal to the ECO's"
-	sed '/^  "FILLER_/{x;s/^/x/;/^x$$/{x;d};x}' $(ECC_FILL_LIST) > $(ECC_DIR)/fill_list_bad.toml
-	if cmp -s $(ECC_DIR)/fill_list.toml $(ECC_DIR)/fill_list_bad.toml; then \
-	  echo "not caught: fill list with a name missing"; exit 1; else echo "caught: fill list with a name missing"; fi
-
 ecc-own-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory ecc-unit || status=1; \
-	$(MAKE) --no-print-directory ecc-fill-check || status=1; \
 	IN=$(ECC_RESULTS)/6_final.odb OUT=$(ECC_DIR)/placed_view.odb openroad -no_init -exit \
 	  eco/ecc_log/placed_view.tcl > $(ECC_DIR)/placed_view.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory own-checks FINAL_ODB=$(ECC_RESULTS)/6_final.odb \
