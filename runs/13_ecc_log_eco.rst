@@ -206,8 +206,11 @@ What was not checked
   ``build/`` was not run, nor the ``--release`` run; run 13 started from a
   copy of run 12's build.
 * The ``rtl`` and ``record`` checks, and the own scripts (four-state reset,
-  scan shift, SLVT share, RC correlation, port clock report, floorplan, the
-  views and their check) were not run on the final ECO database. The hand-off
-  views of release 1.1 were built from it but not checked.
+  scan shift, SLVT share, RC correlation, port clock report, floorplan) were
+  not run on the final ECO database. The hand-off views of release 1.1 were
+  built from it (``make views``) and ``make check-views`` passed against the
+  sign-off run above (4,544 port slacks equal sign-off's within 0.5 ps, arcs
+  within 3.8 ps once the outside drivers are added); the bad cases were not
+  run on them.
 * The capture of two slices in one row is checked by the unit bench alone
   (verification plan, section 11), since the ports cannot produce it.
