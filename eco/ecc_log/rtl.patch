@@ -215,29 +215,28 @@ index 0000000..3cee061
 +
 +endmodule
 diff --git a/rtl/lbist_state_store.sv b/rtl/lbist_state_store.sv
-index 65220f7..1864113 100644
+index 65220f7..91f70ae 100644
 --- a/rtl/lbist_state_store.sv
 +++ b/rtl/lbist_state_store.sv
-@@ -28,6 +28,7 @@ module lbist_state_store #(
+@@ -28,6 +28,8 @@ module lbist_state_store #(
    output logic [127:0] restore_data,
    output logic [1:0]   ecc_corrected,
    output logic [1:0]   ecc_uncorrectable,
-+  output logic [15:0]  log_syndrome,
++  // Syndrome register of both halves, also read by ECC_LOG
++  output logic [1:0][7:0] syndrome_q,
  
    // Store SRAM
    output logic         ram_ce,
-@@ -265,6 +266,9 @@ module lbist_state_store #(
-     restore_data <= decoded_q;
-   end
+@@ -226,7 +228,6 @@ module lbist_state_store #(
  
-+  // Syndromes for ECC_LOG, one cycle ahead of the flags
-+  assign log_syndrome = syndrome_q;
-+
-   always_ff @(posedge clk) begin
-     if (rst) begin
-       ecc_corrected     <= '0;
+   logic [1:0][63:0] decoded;
+   logic [1:0][7:0]  syndrome;
+-  logic [1:0][7:0]  syndrome_q;
+   logic [1:0]       corrected;
+   logic [1:0]       uncorrectable;
+   logic             decode_valid_q;
 diff --git a/rtl/sisteron_lbist.sv b/rtl/sisteron_lbist.sv
-index 87b5b2f..39feb69 100644
+index 87b5b2f..e0df794 100644
 --- a/rtl/sisteron_lbist.sv
 +++ b/rtl/sisteron_lbist.sv
 @@ -197,6 +197,7 @@ module sisteron_lbist #(
@@ -269,7 +268,7 @@ index 87b5b2f..39feb69 100644
        .restore_data      (restore_data[128*k +: 128]),
        .ecc_corrected     (store_corrected[2*k +: 2]),
        .ecc_uncorrectable (store_uncorrectable[2*k +: 2]),
-+      .log_syndrome      (store_log_syndrome[16*k +: 16]),
++      .syndrome_q        (store_log_syndrome[16*k +: 16]),
        .ram_ce            (store_ce[k]),
        .ram_we            (store_we[k]),
        .ram_addr          (store_addr[8*k +: 8]),
