@@ -29,13 +29,18 @@ close $handle
 
 set start_insts [dict create]
 set start_nets [dict create]
+set start_masters [dict create]
 foreach inst [$block getInsts] {
   dict set start_insts [$inst getName] 1
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
 foreach net [$block getNets] {
   dict set start_nets [$net getName] 1
 }
 
+# Global routing with the release's layers, capacities and M7 reservation
+set ::flow_scripts_dir $::env(FLOW_SCRIPTS)
+source $::env(FLOW_SCRIPTS)/global_route.tcl
 global_route -start_incremental
 
 # ============================================================================
@@ -426,6 +431,7 @@ dict for { chain members } $chains {
 
 set limit $::env(FLOW_ECO_CHAIN_LIMIT)
 set after [dict create]
+set enable_groups [dict create]
 foreach flop [lsort -command { apply { { a b } { string compare [$a getName] [$b getName] } } } $new_flops] {
   lassign [$flop getLocation] x y
   set best ""
@@ -462,7 +468,13 @@ foreach flop [lsort -command { apply { { a b } { string compare [$a getName] [$b
   $buffer setLocation $flop_x $flop_y
   $buffer setPlacementStatus PLACED
   lappend added $buffer
-  [$flop findITerm SE] connect [pin_net $previous SE]
+  set neighbour [$block findInst $name]
+  set enable_net [pin_net $neighbour SE]
+  if { ![dict exists $enable_groups [$enable_net getName]] } {
+    dict set enable_groups [$enable_net getName] [list $enable_net $neighbour {}]
+  }
+  lassign [dict get $enable_groups [$enable_net getName]] net neighbour flops
+  dict set enable_groups [$enable_net getName] [list $net $neighbour [linsert $flops end $flop]]
   set out_net [[$flop findITerm QN] getNet]
   if { $out_net == "NULL" } {
     set out_net [odb::dbNet_create $block "eco_ecc_log_scan_[$flop getId]"]
@@ -474,6 +486,26 @@ foreach flop [lsort -command { apply { { a b } { string compare [$a getName] [$b
   dict set chains $chain [linsert $members [expr { $position + 1 }] [$flop getName]]
   dict lappend after $chain [$flop getName]
 }
+
+# The new registers' scan enables hang on one buffer for each release 1.0
+# scan-enable net, placed beside the chain neighbour on that net, so that
+# the held start net gains one load and repair can work on the new branch.
+set enable_count 0
+dict for { name group } $enable_groups {
+  lassign $group net neighbour flops
+  set buffer [odb::dbInst_create $block $scan_buffer "eco_ecc_log_enable_buffer_[incr enable_count]"]
+  set buffer_net [odb::dbNet_create $block "eco_ecc_log_enable_net_$enable_count"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  foreach flop $flops {
+    [$flop findITerm SE] connect $buffer_net
+  }
+  lassign [$neighbour getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+}
+utl::info FLW 1119 "ECO: $enable_count scan-enable buffers for [llength $new_flops] registers"
 
 set handle [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $handle "# chain clock length scan_in scan_out"
@@ -493,57 +525,11 @@ dict for { chain names } $after {
 }
 
 # ============================================================================
-# Timing repair of the change alone
-# ============================================================================
-# Every start cell and net is held, so that sizing and buffering act on the
-# change only. Wires are estimated from placement here, and the routed wires
-# of the first build were slower by up to 77 ps on the entries' paths from
-# the far stores and gave 0.418 ns of slew against 0.32, so the repair keeps
-# a wide setup and slew margin and buffers long new wires.
-proc hold_start { value } {
-  foreach inst [$::block getInsts] {
-    if { [dict exists $::start_insts [$inst getName]] } {
-      $inst setDoNotTouch $value
-    }
-  }
-  foreach net [$::block getNets] {
-    if { [dict exists $::start_nets [$net getName]] } {
-      $net setDoNotTouch $value
-    }
-  }
-}
-hold_start 1
-estimate_parasitics -placement
-set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin $::env(FLOW_ECO_SLEW_MARGIN) -max_wire_length $::env(FLOW_ECO_MAX_WIRE) -verbose
-repair_timing -setup -setup_margin $::env(FLOW_ECO_PLACED_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal \
-  -skip_gate_cloning -verbose
-# A register that now follows a new one on its chain may take a hold buffer
-# ahead of its scan input.
-foreach inst $scan_successors {
-  $inst setDoNotTouch 0
-}
-repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal -verbose
-hold_start 0
-
-set new_insts {}
-foreach inst [$block getInsts] {
-  if { ![dict exists $start_insts [$inst getName]] } {
-    lappend new_insts $inst
-  }
-}
-utl::info FLW 1113 "ECO: [llength $new_insts] new cells after repair"
-
-# ============================================================================
-# Legal sites: gaps between start cells, fill counted as free
+# Legal sites: gaps between placed cells, fill counted as free
 # ============================================================================
 set fill_masters [dict create]
 foreach name $::env(FILL_CELLS) {
   dict set fill_masters $name 1
-}
-set new_names [dict create]
-foreach inst $new_insts {
-  dict set new_names [$inst getName] 1
 }
 
 # Row segments by row number; rows are cut around the macros, so one row
@@ -570,166 +556,299 @@ proc row_span { box } {
   return [list $first $last]
 }
 
-# Occupied site spans of each segment
-set blocked [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $new_names $name] || [dict exists $fill_masters [[$inst getMaster] getName]] } {
-    continue
-  }
-  set box [$inst getBBox]
-  lassign [row_span $box] first_row last_row
-  for { set number $first_row } { $number <= $last_row } { incr number } {
-    if { ![dict exists $segments $number] } {
-      continue
-    }
-    set index 0
-    foreach segment [dict get $segments $number] {
-      lassign $segment x width count orient y
-      set first [expr { int(floor(double([$box xMin] - $x) / $width)) }]
-      set last [expr { int(ceil(double([$box xMax] - $x) / $width)) }]
-      if { $last > 0 && $first < $count } {
-        dict lappend blocked "$number $index" [list $first $last]
-      }
-      incr index
-    }
-  }
-}
-
-# Free gaps of each segment, in sites. A site is kept free beside every
-# start cell and between new cells, so that no pin of a start cell loses the
+# Each cell of insts takes the nearest span of whole sites within
+# FLOW_ECO_SEARCH_ROWS rows of where it stands, widest first. A site is kept
+# free beside every placed cell, so that no pin of a start cell loses the
 # access points that the router found for it with fill beside it.
-set pad $::env(FLOW_ECO_PAD_SITES)
-set gaps [dict create]
-dict for { number list } $segments {
-  set index 0
-  foreach segment $list {
-    lassign $segment x width count orient y
-    set key "$number $index"
-    set spans {}
-    if { [dict exists $blocked $key] } {
-      set spans [lsort -integer -index 0 [dict get $blocked $key]]
-    }
-    set free {}
-    set cursor 0
-    foreach span $spans {
-      lassign $span first last
-      if { $first - $pad > $cursor } {
-        lappend free [list $cursor [expr { min($first - $pad, $count) }]]
-      }
-      set cursor [expr { max($cursor, $last + $pad) }]
-    }
-    if { $cursor < $count } {
-      lappend free [list $cursor $count]
-    }
-    dict set gaps $key $free
-    incr index
+proc place_in_gaps { insts } {
+  set moving [dict create]
+  foreach inst $insts {
+    dict set moving [$inst getName] 1
   }
-}
 
-# ============================================================================
-# Placement of the new cells in the nearest gap that fits
-# ============================================================================
-# Widest first; each cell takes the nearest span of whole sites within
-# FLOW_ECO_SEARCH_ROWS rows of its first placement.
-set order {}
-foreach inst $new_insts {
-  lappend order [list [[$inst getMaster] getWidth] $inst]
-}
-set order [lsort -integer -decreasing -index 0 $order]
-set search_rows $::env(FLOW_ECO_SEARCH_ROWS)
-set new_by_row [dict create]
-foreach item $order {
-  set inst [lindex $item 1]
-  set cell_width [[$inst getMaster] getWidth]
-  lassign [$inst getLocation] target_x target_y
-  set target_row [expr { int(round(double($target_y - $row_base) / $row_height)) }]
-  set best ""
-  for { set number [expr { $target_row - $search_rows }] } { $number <= $target_row + $search_rows } { incr number } {
-    if { ![dict exists $segments $number] } {
+  # Occupied site spans of each segment
+  set blocked [dict create]
+  foreach inst [$::block getInsts] {
+    if { [dict exists $moving [$inst getName]] || [dict exists $::fill_masters [[$inst getMaster] getName]] } {
       continue
     }
-    set index 0
-    foreach segment [dict get $segments $number] {
-      lassign $segment x width count orient y
-      set sites [expr { int(ceil(double($cell_width) / $width)) }]
-      set gap_index 0
-      foreach gap [dict get $gaps "$number $index"] {
-        lassign $gap first last
-        if { $last - $first >= $sites } {
-          set site [expr { int(round(double($target_x - $x) / $width)) }]
-          set site [expr { max($first, min($site, $last - $sites)) }]
-          set cost [expr { abs($x + $site * $width - $target_x) + abs($y - $target_y) }]
-          if { $best == "" || $cost < [lindex $best 0] } {
-            set best [list $cost "$number $index" $gap_index $site $sites $segment]
-          }
-        }
-        incr gap_index
+    set box [$inst getBBox]
+    lassign [row_span $box] first_row last_row
+    for { set number $first_row } { $number <= $last_row } { incr number } {
+      if { ![dict exists $::segments $number] } {
+        continue
       }
+      set index 0
+      foreach segment [dict get $::segments $number] {
+        lassign $segment x width count orient y
+        set first [expr { int(floor(double([$box xMin] - $x) / $width)) }]
+        set last [expr { int(ceil(double([$box xMax] - $x) / $width)) }]
+        if { $last > 0 && $first < $count } {
+          dict lappend blocked "$number $index" [list $first $last]
+        }
+        incr index
+      }
+    }
+  }
+
+  # Free gaps of each segment, in sites
+  set pad $::env(FLOW_ECO_PAD_SITES)
+  set gaps [dict create]
+  dict for { number list } $::segments {
+    set index 0
+    foreach segment $list {
+      lassign $segment x width count orient y
+      set key "$number $index"
+      set spans {}
+      if { [dict exists $blocked $key] } {
+        set spans [lsort -integer -index 0 [dict get $blocked $key]]
+      }
+      set free {}
+      set cursor 0
+      foreach span $spans {
+        lassign $span first last
+        if { $first - $pad > $cursor } {
+          lappend free [list $cursor [expr { min($first - $pad, $count) }]]
+        }
+        set cursor [expr { max($cursor, $last + $pad) }]
+      }
+      if { $cursor < $count } {
+        lappend free [list $cursor $count]
+      }
+      dict set gaps $key $free
       incr index
     }
   }
-  if { $best == "" } {
-    utl::error FLW 1114 "ECO: no free sites near [$inst getName]"
+
+  # Nearest gap that fits
+  set order {}
+  foreach inst $insts {
+    lappend order [list [[$inst getMaster] getWidth] $inst]
   }
-  lassign $best cost key gap_index site sites segment
-  lassign $segment x width count orient y
-  lassign [lindex [dict get $gaps $key] $gap_index] first last
-  set split {}
-  if { $site - $pad > $first } {
-    lappend split [list $first [expr { $site - $pad }]]
+  set search_rows $::env(FLOW_ECO_SEARCH_ROWS)
+  foreach item [lsort -integer -decreasing -index 0 $order] {
+    set inst [lindex $item 1]
+    set cell_width [[$inst getMaster] getWidth]
+    lassign [$inst getLocation] target_x target_y
+    set target_row [expr { int(round(double($target_y - $::row_base) / $::row_height)) }]
+    set best ""
+    for { set number [expr { $target_row - $search_rows }] } { $number <= $target_row + $search_rows } { incr number } {
+      if { ![dict exists $::segments $number] } {
+        continue
+      }
+      set index 0
+      foreach segment [dict get $::segments $number] {
+        lassign $segment x width count orient y
+        set sites [expr { int(ceil(double($cell_width) / $width)) }]
+        set gap_index 0
+        foreach gap [dict get $gaps "$number $index"] {
+          lassign $gap first last
+          if { $last - $first >= $sites } {
+            set site [expr { int(round(double($target_x - $x) / $width)) }]
+            set site [expr { max($first, min($site, $last - $sites)) }]
+            set cost [expr { abs($x + $site * $width - $target_x) + abs($y - $target_y) }]
+            if { $best == "" || $cost < [lindex $best 0] } {
+              set best [list $cost "$number $index" $gap_index $site $sites $segment]
+            }
+          }
+          incr gap_index
+        }
+        incr index
+      }
+    }
+    if { $best == "" } {
+      utl::error FLW 1114 "ECO: no free sites near [$inst getName]"
+    }
+    lassign $best cost key gap_index site sites segment
+    lassign $segment x width count orient y
+    lassign [lindex [dict get $gaps $key] $gap_index] first last
+    set split {}
+    if { $site - $pad > $first } {
+      lappend split [list $first [expr { $site - $pad }]]
+    }
+    if { $last > $site + $sites + $pad } {
+      lappend split [list [expr { $site + $sites + $pad }] $last]
+    }
+    dict set gaps $key [lreplace [dict get $gaps $key] $gap_index $gap_index {*}$split]
+    $inst setOrient $orient
+    $inst setLocation [expr { $x + $site * $width }] $y
+    $inst setPlacementStatus PLACED
   }
-  if { $last > $site + $sites + $pad } {
-    lappend split [list [expr { $site + $sites + $pad }] $last]
-  }
-  dict set gaps $key [lreplace [dict get $gaps $key] $gap_index $gap_index {*}$split]
-  $inst setOrient $orient
-  $inst setLocation [expr { $x + $site * $width }] $y
-  $inst setPlacementStatus PLACED
-  set box [$inst getBBox]
-  dict lappend new_by_row [lindex $key 0] [list [$box xMin] [$box xMax]]
 }
 
-# ============================================================================
-# Fill taken away under the new cells only
-# ============================================================================
+# Fill under the given cells is taken away
 set removed_fill {}
-foreach inst [$block getInsts] {
-  if { ![dict exists $fill_masters [[$inst getMaster] getName]] } {
-    continue
+proc clear_fill { insts } {
+  set spans [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    dict lappend spans [lindex [row_span $box] 0] [list [$box xMin] [$box xMax]]
   }
-  set box [$inst getBBox]
-  set number [lindex [row_span $box] 0]
-  if { ![dict exists $new_by_row $number] } {
-    continue
-  }
-  foreach span [dict get $new_by_row $number] {
-    lassign $span x_min x_max
-    if { [$box xMin] < $x_max && [$box xMax] > $x_min } {
-      lappend removed_fill [$inst getName]
-      odb::dbInst_destroy $inst
-      break
+  foreach inst [$::block getInsts] {
+    if { ![dict exists $::fill_masters [[$inst getMaster] getName]] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set number [lindex [row_span $box] 0]
+    if { ![dict exists $spans $number] } {
+      continue
+    }
+    foreach span [dict get $spans $number] {
+      lassign $span x_min x_max
+      if { [$box xMin] < $x_max && [$box xMax] > $x_min } {
+        lappend ::removed_fill [$inst getName]
+        odb::dbInst_destroy $inst
+        break
+      }
     }
   }
 }
+
+# Start cells are locked, so the legaliser can only confirm the new ones
+proc confirm_placement { } {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if { [dict exists $::start_insts [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ============================================================================
+# Timing repair of the change alone
+# ============================================================================
+# Every start cell and signal net is held (dont_touch), so that sizing and
+# buffering act on the change only. Fill and supplies stay free, because
+# fill under new cells is taken away.
+proc hold_start { value } {
+  foreach inst [$::block getInsts] {
+    if { [dict exists $::start_insts [$inst getName]] &&
+         ![dict exists $::fill_masters [[$inst getMaster] getName]] } {
+      $inst setDoNotTouch $value
+    }
+  }
+  foreach net [$::block getNets] {
+    if { [dict exists $::start_nets [$net getName]] && ![$net isSpecial] } {
+      $net setDoNotTouch $value
+    }
+  }
+}
+proc new_cells { } {
+  set result {}
+  foreach inst [$::block getInsts] {
+    if { ![dict exists $::start_insts [$inst getName]] &&
+         ![dict exists $::fill_masters [[$inst getMaster] getName]] } {
+      lappend result $inst
+    }
+  }
+  return $result
+}
+
+set_dont_use $::env(DONT_USE_CELLS)
+hold_start 1
+
+# The repair sees the change's own endpoints only. Release 1.0's paths are
+# held anyway, and the global route's estimate puts some of them under the
+# hold margin (SRAM inputs at -18.7 ps, +5.0 ps at sign-off), which stops
+# the hold repair before it reaches the change. These exceptions live in
+# this session only.
+set held_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![dict exists $start_insts [$inst getName]] || (![$master isSequential] && ![$master isBlock]) } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net == "NULL" || [$net getSigType] == "CLOCK" ||
+         [[$iterm getMTerm] getSigType] == "CLOCK" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver != "NULL" && ![dict exists $start_insts [[$driver getInst] getName]] } {
+      continue
+    }
+    lappend held_pins "[string map { \\ "" } [$inst getName]]/[[$iterm getMTerm] getName]"
+  }
+}
+set held_endpoints [get_pins $held_pins]
+if { [llength $held_endpoints] != [llength $held_pins] } {
+  utl::error FLW 1123 "ECO: [llength $held_pins] held endpoints, [llength $held_endpoints] found"
+}
+set_false_path -to $held_endpoints
+utl::info FLW 1124 "ECO: [llength $held_pins] endpoints of release 1.0 left out of the repair"
+
+# Long new wires are buffered from the first placement
+estimate_parasitics -placement
+repair_design -slew_margin $::env(FLOW_ECO_SLEW_MARGIN) -max_wire_length $::env(FLOW_ECO_MAX_WIRE)
+set placed [new_cells]
+place_in_gaps $placed
+clear_fill $placed
+confirm_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Placement-estimated wires of the entries' paths from the far stores were
+# up to three times shorter than their global and detailed routes, so the
+# repair reads the global route. A round places what it added or resized
+# and routes it again.
+for { set round 1 } { $round <= $::env(FLOW_ECO_REPAIR_ROUNDS) } { incr round } {
+  estimate_global_route_parasitics $::env(RESULTS_DIR) $::env(LAYER_PARASITICS_FILE)
+  set masters [dict create]
+  foreach inst [new_cells] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  # A register that now follows a new one on its chain may take a buffer
+  # ahead of its scan input, so it is free during the repair, and its cell
+  # must come out unchanged.
+  foreach inst $scan_successors {
+    $inst setDoNotTouch 0
+  }
+  repair_design -slew_margin $::env(FLOW_ECO_SLEW_MARGIN) -max_wire_length $::env(FLOW_ECO_MAX_WIRE)
+  repair_timing -setup -setup_margin $::env(FLOW_ECO_GRT_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap \
+    -skip_buffer_removal -skip_gate_cloning
+  repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal
+  foreach inst $scan_successors {
+    $inst setDoNotTouch 1
+    if { [[$inst getMaster] getName] != [dict get $start_masters [$inst getName]] } {
+      utl::error FLW 1122 "ECO: repair changed the cell of [$inst getName]"
+    }
+  }
+
+  set changed {}
+  foreach inst [new_cells] {
+    set name [$inst getName]
+    if { ![dict exists $masters $name] || [dict get $masters $name] != [[$inst getMaster] getName] } {
+      lappend changed $inst
+    }
+  }
+  utl::info FLW 1121 "ECO: repair round $round added or resized [llength $changed] cells"
+  if { [llength $changed] == 0 } {
+    break
+  }
+  global_route -start_incremental
+  place_in_gaps $changed
+  clear_fill $changed
+  confirm_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+}
+estimate_global_route_parasitics $::env(RESULTS_DIR) $::env(LAYER_PARASITICS_FILE)
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -violators
+hold_start 0
+
+set new_insts [new_cells]
+utl::info FLW 1113 "ECO: [llength $new_insts] new cells after repair"
 utl::info FLW 1115 "ECO: [llength $removed_fill] fill cells taken away under new cells"
+utl::info FLW 1116 "Placement violations [check_placement -verbose]."
 set handle [open $::env(REPORTS_DIR)/eco_removed_fill.txt w]
 puts $handle [join [lsort $removed_fill] "\n"]
 close $handle
-
-# Start cells are locked, so the legaliser can only confirm the new ones
-set locked {}
-foreach inst [$block getInsts] {
-  if { [dict exists $start_insts [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-utl::info FLW 1116 "Placement violations [check_placement -verbose]."
 
 # ============================================================================
 # Clock report
@@ -744,12 +863,11 @@ close $handle
 global_connect
 
 # ============================================================================
-# Routing of the changed nets
+# Nets to route again
 # ============================================================================
-# Nets of every new cell lose their wires and get a new global route; the
-# detailed routing is done by eco_route.tcl. The gaps beside the new cells
-# are filled ahead of routing with filler cells only, so that no decap's M1
-# shapes come next to a start cell's pins.
+# Nets of every new cell lose their wires; their global routes are set.
+# The gaps beside the new cells are filled ahead of routing with filler
+# cells only, so that no decap's M1 shapes come next to a start cell's pins.
 set touched [dict create]
 foreach inst $new_insts {
   foreach iterm [$inst getITerms] {
@@ -766,7 +884,6 @@ dict for { name net } $touched {
   }
 }
 utl::info FLW 1120 "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 filler_placement -prefix ECO_FILL_ $::env(FLOW_ECO_FILL_CELLS)
 global_connect
