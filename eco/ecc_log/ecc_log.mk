@@ -112,3 +112,31 @@ ecc-own-checks:
 	  FINAL_NETLIST=$(ECC_RESULTS)/6_final.v OWN_CHAINS=$(ECC_REPORTS)/scan_chains.txt \
 	  OWN_PLACE_ODB=$(ECC_DIR)/placed_view.odb OWN_DESIGN_JSON=$(ECC_JSON) OWN_SLACK=0 || status=1; \
 	exit $$status
+
+# ============================================================================
+# Stand-in proof of the registers that the equivalence check leaves undecided
+# ============================================================================
+# ECC_STANDIN_LIST names one register a line (the last field of each line).
+# The case complements one XOR in a listed register's cone and must fail.
+ECC_STANDIN_ECO   ?= $(ECC_RESULTS)/6_final.v
+ECC_STANDIN_SYNTH ?= $(ECC_RESULTS)/1_2_yosys.v
+ECC_STANDIN_LIST  ?=
+ECC_STANDIN_DIR   ?= $(ECC_DIR)/equiv_standin
+ECC_STANDIN_CASE   = g_store[0].u_state_store.codeword_q[136]
+
+.PHONY: ecc-equiv-standin ecc-equiv-standin-case
+
+ecc-equiv-standin:
+	@test -n "$(ECC_STANDIN_LIST)" || { echo "ecc-equiv-standin: ECC_STANDIN_LIST must name the register list"; exit 1; }
+	python3 eco/ecc_log/equiv_standin.py --eco $(ECC_STANDIN_ECO) --synth $(ECC_STANDIN_SYNTH) \
+	  --list $(ECC_STANDIN_LIST) --work $(ECC_STANDIN_DIR)/run
+
+ecc-equiv-standin-case:
+	rm -rf $(ECC_STANDIN_DIR)/case && mkdir -p $(ECC_STANDIN_DIR)/case
+	python3 tests/cases/ecc_equiv_flip.py $(ECC_STANDIN_ECO) '$(ECC_STANDIN_CASE)' $(ECC_STANDIN_DIR)/case/6_final.v
+	echo '$(ECC_STANDIN_CASE)' > $(ECC_STANDIN_DIR)/case/list.txt
+	python3 eco/ecc_log/equiv_standin.py --eco $(ECC_STANDIN_DIR)/case/6_final.v --synth $(ECC_STANDIN_SYNTH) \
+	  --list $(ECC_STANDIN_DIR)/case/list.txt --work $(ECC_STANDIN_DIR)/case/run > $(ECC_STANDIN_DIR)/case/result.txt; \
+	status=$$?; cat $(ECC_STANDIN_DIR)/case/result.txt; \
+	test $$status -ne 0 && awk -v name='$(ECC_STANDIN_CASE)' '$$1 == "FAILED" && $$2 == name { found = 1 } END { exit !found }' \
+	  $(ECC_STANDIN_DIR)/case/result.txt
