@@ -75,7 +75,7 @@ $(ECC_DIR)/delta.json: $(ECC_DIR)/synth.sum eco/ecc_log/eco_wrapper.sv eco/ecc_l
 # The ECO on the signed-off database, then its final report and GDS
 # ============================================================================
 ECC_ECO_SETTINGS = FLOW_ECO_TAP_BUFFER=BUFx2_ASAP7_75t_L FLOW_ECO_LEAF_SINKS=4 FLOW_ECO_SEARCH_ROWS=12 FLOW_ECO_PAD_SITES=1 \
-                   FLOW_ECO_SLEW_MARGIN=40 FLOW_ECO_MAX_WIRE=120 FLOW_ECO_GRT_SETUP_MARGIN=25 FLOW_ECO_REPAIR_ROUNDS=2 \
+                   FLOW_ECO_SLEW_MARGIN=40 FLOW_ECO_MAX_WIRE=120 FLOW_ECO_GRT_SETUP_MARGIN=60 FLOW_ECO_REPAIR_ROUNDS=2 \
                    FLOW_ECO_FILL_CELLS='FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL' \
                    FLOW_ECO_CHAIN_LIMIT=300
 ecc-eco: $(ECC_RESULTS)/6_final.gds
@@ -106,6 +106,7 @@ ecc-sources: $(ECC_STAMP)
 ecc-own-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory ecc-unit || status=1; \
+	$(MAKE) --no-print-directory ecc-equiv-standin ecc-equiv-standin-case || status=1; \
 	IN=$(ECC_RESULTS)/6_final.odb OUT=$(ECC_DIR)/placed_view.odb openroad -no_init -exit \
 	  eco/ecc_log/placed_view.tcl > $(ECC_DIR)/placed_view.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory own-checks FINAL_ODB=$(ECC_RESULTS)/6_final.odb \
@@ -116,18 +117,25 @@ ecc-own-checks:
 # ============================================================================
 # Stand-in proof of the registers that the equivalence check leaves undecided
 # ============================================================================
-# ECC_STANDIN_LIST names one register a line (the last field of each line).
-# The case complements one XOR in a listed register's cone and must fail.
+# ECC_STANDIN_LIST names one register a line (the last field of each line);
+# by default it holds every register of the four state stores, whose
+# SEC-DED cones the sign-off check leaves undecided. The case complements
+# one XOR in a listed register's cone and must fail.
 ECC_STANDIN_ECO   ?= $(ECC_RESULTS)/6_final.v
 ECC_STANDIN_SYNTH ?= $(ECC_RESULTS)/1_2_yosys.v
-ECC_STANDIN_LIST  ?=
 ECC_STANDIN_DIR   ?= $(ECC_DIR)/equiv_standin
+ECC_STANDIN_LIST  ?= $(ECC_STANDIN_DIR)/store_registers.txt
 ECC_STANDIN_CASE   = g_store[0].u_state_store.codeword_q[136]
 
 .PHONY: ecc-equiv-standin ecc-equiv-standin-case
 
-ecc-equiv-standin:
-	@test -n "$(ECC_STANDIN_LIST)" || { echo "ecc-equiv-standin: ECC_STANDIN_LIST must name the register list"; exit 1; }
+$(ECC_STANDIN_DIR)/store_registers.txt: $(ECC_STANDIN_SYNTH)
+	mkdir -p $(ECC_STANDIN_DIR)
+	sed -n '/^ *DFF[A-Za-z0-9_]* \\g_store\[/{s/^ *DFF[A-Za-z0-9_]* \\\(g_store[^ ]*\)\$$_[A-Z0-9_]*_ .*/\1/p}' $< > $@.new
+	test -s $@.new && mv $@.new $@
+
+ecc-equiv-standin: $(ECC_STANDIN_LIST)
+	@test -s "$(ECC_STANDIN_LIST)" || { echo "ecc-equiv-standin: ECC_STANDIN_LIST must name the register list"; exit 1; }
 	python3 eco/ecc_log/equiv_standin.py --eco $(ECC_STANDIN_ECO) --synth $(ECC_STANDIN_SYNTH) \
 	  --list $(ECC_STANDIN_LIST) --work $(ECC_STANDIN_DIR)/run
 
