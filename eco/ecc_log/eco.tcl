@@ -389,8 +389,8 @@ foreach iterm $reset_pins {
 # A chain takes new registers while it stays within FLOW_ECO_CHAIN_LIMIT
 # flops. A register goes in ahead of the successor of its chain neighbour,
 # so hold buffers already on that scan path now feed it. Its scan input has
-# a buffer of its own, which keeps the old QN net as it was and gives hold
-# repair a new net to work on.
+# a buffer of its own where the successor stood, so that the old net keeps
+# its route and the repair works on new wires only.
 set scan_buffer [master $::env(FLOW_ECO_TAP_BUFFER)]
 set scan_count 0
 set scan_successors {}
@@ -464,8 +464,8 @@ foreach flop [lsort -command { apply { { a b } { string compare [$a getName] [$b
   [$buffer findITerm A] connect $scan_net
   [$buffer findITerm Y] connect $buffer_net
   [$flop findITerm SI] connect $buffer_net
-  lassign [$flop getLocation] flop_x flop_y
-  $buffer setLocation $flop_x $flop_y
+  lassign [[$next_pin getInst] getLocation] successor_x successor_y
+  $buffer setLocation $successor_x $successor_y
   $buffer setPlacementStatus PLACED
   lappend added $buffer
   set neighbour [$block findInst $name]
