@@ -798,6 +798,10 @@ Script                            Check
 ``scripts/slvt_share.py``         SLVT share at most 28%
 ``scripts/rc_correlation.tcl``    unit R and C against extraction, M2 to M7
 ``scripts/slack_correlation.py``  global-route slack against signed-off slack
+``eco/ecc_log/equiv_standin.py``  release 1.1: next state of every state-store register
+                                  in the ECO netlist against the resynthesis, by
+                                  global BDDs, where sign-off's equivalence check
+                                  leaves the SEC-DED cones undecided
 CI floorplan check                placed design against the floorplan and scan rules
                                   (outline, utilisation, pin sides, macro orientation,
                                   keep-outs, chains, routing layers)
