@@ -29,6 +29,7 @@ Run   Commit   Stage reached    WNS (ps)  TNS      Hold    Overflow  DRC    Area
 11    109e9d3  make signoff     +65.9     0        +5.0    0         0      7,012
 12    2dea65c  release          +65.9     0        +5.0    0         0      7,012
 13    8d183c8  ECO, sign-off    -21.8     -59.6    +4.2    0         0      7,133
+14    f15c580  make signoff     +15.1     0        +4.5    0         0      7,142
 ====  =======  ===============  ========  =======  ======  ========  =====  ==========
 
 Run 06 rebuilt the frozen RTL on the current flow to measure the RC table
@@ -48,12 +49,14 @@ build; both give SIGNOFF PASS, with the same figures and routed database as
 run 10. Run 13 is the ECC_LOG ECO of release 1.1 on a copy of run 12's build, and
 the sign-off of its database against the patched RTL
 (``signoff/sisteron_lbist_ecc_log.toml``); its area is the cell area that
-sign-off gives. Run 03a was the scratch build of the back-end scripts on the placement of
+sign-off gives. Run 14 is ``make signoff`` of both configurations in a
+clean clone, with the ECO repaired on global-route parasitics; its row gives
+the ECO's figures, and its release 1.0 figures equal run 12's. Run 03a was the scratch build of the back-end scripts on the placement of
 run 02b, before the scan enable bound; run 03b is the main build on the
 frozen RTL. Hold in run 03b is the flow's figure at SS and in run 04 sign-off's
 worst over all corners (FF).
 
 ``placed.png`` (run 02b), ``routed.png`` (run 10 after the ECO, and the
-same file again from run 12) and ``routed_ecc_log.png`` (run 13) are drawn by
+same file again from run 12) and ``routed_ecc_log.png`` (run 14) are drawn by
 ``flow/scripts/picture.py`` (``make flow-picture``, with ``PICTURE_ODB`` set
 to the database).

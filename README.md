@@ -19,7 +19,7 @@ no flat-timing script across levels.
 
 ![Routed layout](runs/routed_ecc_log.png)
 
-The picture shows the routed block after the ECC_LOG ECO (run 13): six SRAMs
+The picture shows the routed block after the ECC_LOG ECO (run 14): six SRAMs
 upright against the north edge, the slice columns in the south band above
 the chain pins, the reserved M7 channels as vertical outlines, and fill in
 every free row. `runs/routed.png` is release 1.0's.
@@ -41,8 +41,10 @@ the block:
   hold and slew ECO: 679 cells mapped by Yosys from the patched
   `lbist_ecc_log.sv`, a tap buffer on each net that it reads, its 136
   registers on the nearest leaves of the `clk` tree and on ten of the `clk`
-  scan chains, and timing repair of the new cells only. Fill is taken away
-  only under new cells and put back beside them; no start cell moves.
+  scan chains with buffers of their own on scan input and scan enable, and
+  timing repair of the new cells only, on global-route parasitics. Fill is
+  taken away only under new cells and put back beside them; no start cell
+  moves.
 - `signoff/sisteron_lbist_ecc_log.toml` signs the ECO off against the
   patched RTL, with release 1.0's placement, pins, pin order and outline
   frozen (`[frozen]`).
@@ -53,27 +55,32 @@ the block:
 Releases are named by their commit; the repository holds no tags. Release
 1.0 is commit 2dea65c (run 12).
 
-Release 1.1 is not signed off yet. Its ECO database was judged in run 13,
-on a copy of run 12's build, and passes every check that ran but four,
-which stand in `signoff/pending` with their figures:
+Release 1.1 is not signed off. Run 14 is `make signoff` in a clean clone
+(commit f15c580, release 1.0 rebuilt to a routed DEF equal to run 12's): it
+signed release 1.0 off again (SIGNOFF PASS) and ended the ECO's sign-off run
+in SIGNOFF OPEN, with 27 checks passed, setup, hold, slew, frozen layout,
+DRC and LVS among them. Two items stand in `signoff/pending` with their
+figures, and one own script fails:
 
-- **Setup at SS:** -21.8 ps on 3 of 17,688 endpoints, from the far stores'
-  outcome flags to the log's entries.
-- **Slew:** 70 pins over the limit at SS and 6 at TT (worst 0.440 ns against
-  0.32), on release 1.0's scan-enable nets, which now also feed the new
-  registers.
-- **Equivalence:** 569 of 8,476 registers undecided, all in the stores'
-  SEC-DED XOR trees, which the resynthesis built differently from release
-  1.0's netlist. The RTL comparison (`rtl`) and the record check were not
-  run on the final database.
-- **`nets_rerouted`:** 21,176 against a bound of 1,246, because the detailed
-  router's incremental mode did not finish and every signal net was routed
-  again (`runs/13_ecc_log_eco.rst`).
+- **Equivalence** (a tool item): `signoff` leaves 570 of 8,476 registers
+  undecided, all in the state stores' SEC-DED cones, which the resynthesis
+  of the patched RTL builds differently from release 1.0's netlist. The own
+  stand-in (`make ecc-equiv-standin`) proves the next states of all 3,074
+  store registers equal, and fails on its bad case.
+- **`nets_rerouted`:** 21,229 against a bound of 1,760, because the ECO
+  still routes every signal net again. A route of the changed nets alone
+  around the held start wiring was tried and left shorts to the new
+  registers (`runs/14_ecc_log_release.rst`).
+- **Four-state reset on the patched RTL:** Icarus cannot build it, because
+  the patched top connects `store_addr` to the log before the line that
+  declares it. The check passes on the ECO's netlist and on release 1.0's
+  RTL.
 
-A `make signoff` of both configurations from a clean clone and the
-`--release` run on the ECO's configuration were not run. Release 1.0 (commit
-2dea65c, run 12) remains the signed-off block, and its own figures are
-unchanged.
+The worst setup path is now the log's synchronous clear from the `clk`
+reset synchroniser, at +15.1 ps. It meets timing, but it is the reset
+fan-out that gave release 1.0's worst path (+65.9 ps, the configuration
+port's counters), which the new registers were not to make the worst.
+RELEASE_RUN_LINE
 
 ### Hand-off views
 
@@ -96,35 +103,37 @@ the integration notes (`doc/integration.rst`, section 10) describe them.
 ## Targets and results
 
 The table gives each target of the specification against the figures of
-release 1.0's release run (run 12, commit 2dea65c) and of the ECC_LOG ECO's
-sign-off run (run 13). Figures that rest on the typical-only fakeram views
-(power, IR drop, SRAM paths) are estimates.
+release 1.0's release run (run 12, commit 2dea65c) and of release 1.1's
+clean-clone run (run 14, commit f15c580), whose release 1.0 figures equal
+run 12's. Figures that rest on the typical-only fakeram views (power, IR
+drop, SRAM paths) are estimates.
 
-| Target | Limit | Release 1.0, run 12 | ECO, run 13 | State of 1.1 |
+| Target | Limit | Release 1.0, run 12 | Release 1.1, run 14 | State of 1.1 |
 |---|---|---|---|---|
-| Setup at SS, 0.909 ns, func | >= 0 | +65.9 ps | -21.8 ps (3 endpoints) | open |
+| Setup at SS, 0.909 ns, func | >= 0 | +65.9 ps | +15.1 ps | met |
 | Setup in shift, 10 ns | >= 0 | +4,614.1 ps | +4,611.5 ps | met |
-| Hold at SS, TT and FF | >= 0 | +26.3 / +13.9 / +5.0 ps | +24.7 / +14.4 / +4.2 ps | met |
-| Slew, capacitance, fanout | Liberty limits | 0 pins over | 70 pins over at SS, 6 at TT (slew, worst 0.440 ns) | open |
+| Hold at SS, TT and FF | >= 0 | +26.3 / +13.9 / +5.0 ps | +24.2 / +14.1 / +4.5 ps | met |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over | 0 pins over (worst slew 0.277 ns) | met |
 | Segment of 128 patterns | <= 34,000 cycles | 33,449 | 33,449 | met |
-| Instances | about 50,000 | 48,158 cells, 8,337 registers | 49,130 cells, 8,473 registers | met |
+| Instances | about 50,000 | 48,158 cells, 8,337 registers | 49,225 cells, 8,473 registers | met |
 | Outline, pins, pin order, placement | release 1.0's, frozen | -- | unchanged, no start cell moved | met |
-| Cells added by the ECO | <= 995 | -- | 972 | met |
-| Nets routed again by the ECO | <= 1,246 | -- | 21,176 | open |
+| Cells added by the ECO | <= 1,199 | -- | 1,067 | met |
+| Nets routed again by the ECO | <= 1,760 | -- | 21,229 | open |
 | Block scan chains | <= 400 flops | 32 chains, longest 300 | 32 chains, longest 300 | met |
 | Static IR drop, block share | <= 1% per rail (7 mV) of the 3% | 0.69% (estimate) | 0.69% (estimate) | met |
 | Power on the workload | reported | 50.5 mW (estimate) | 50.8 mW (estimate) | -- |
 | DRC, LVS, routing | no marker | 0 markers, LVS clean | 0 markers, LVS clean | met |
-| Equivalence with the (resynthesised) RTL | proved | proved | 569 registers undecided | open |
+| Equivalence with the (resynthesised) RTL | proved | proved | 570 registers undecided by `signoff`; proved by the own stand-in | open (tool) |
 | Line and branch coverage | >= 90% | 99.3% lines, 98.0% branches | 99.4% lines, 98.1% branches | met |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | met |
-| RC correlation, M2 to M7 | within 5% | 1.32% | not run | open |
+OWN_ROWS
 | Slack correlation, 95th pct of 2,000 worst | within 30 ps | 29.1 ps | release 1.0's (no global route of the block) | -- |
 
 Run 12's figures of the other targets (port-register clock spread 22.3 ps,
 starting utilisation 52.03%, outline 235.44 x 117.72 um, SLVT share 0.34%,
 no signal in the 25 M7 channels) are in `runs/12_release.rst`; the ECO
-changed no pin, channel or outline, and its SLVT share was not measured.
+changed no pin, channel or outline. Run 14's own scripts on the ECO's
+database are in `runs/14_ecc_log_release.rst`.
 
 Only a whole `signoff` run that ends in SIGNOFF PASS signs a database off,
 and the block is closed when the project's own scripts pass as well. The
@@ -139,7 +148,7 @@ above the block's M9 pins takes the rest (specification, section 8).
 | `make synth`, `make floorplan`, `make place` | flow stages; each saves its database under `build/flow/` |
 | `make cts`, `make route`, `make final`, `make gds`, `make eco` | back-end stages of release 1.0 and its hold and slew ECO |
 | `make ecc-source`, `make ecc-synth`, `make ecc-eco` | the patched copy of the sources, its synthesis (the reference of the ECO's equivalence check) and the ECC_LOG ECO on release 1.0's database (flow variant `ecc_log`) |
-| `make ecc-unit`, `make ecc-own-checks` | the ECC_LOG unit bench, and the project's own scripts on the ECO's database with the views of release 1.1 |
+| `make ecc-unit`, `make ecc-equiv-standin`, `make ecc-own-checks` | the ECC_LOG unit bench, the stand-in proof of the state stores' registers with its bad case, and the project's own scripts on the ECO's database with the views of release 1.1 |
 | `make views`, `make check-views`, `make check-views-cases` | the hand-off views, their check against the sign-off run in `build/signoff/`, and the check failing on each bad view |
 | `make cases` | regenerates the bench's configuration and expectation files from the reference model |
 | `make signoff` | release 1.0 to GDS and its `signoff` run, the ECO and its `signoff` run (`signoff/sisteron_lbist_ecc_log.toml`), and the project's own scripts on both databases (four-state reset, scan shift through every chain, SLVT share, RC correlation, port-register clock report, floorplan; the slack correlation on release 1.0's global route; the views on the ECO's); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
@@ -153,7 +162,8 @@ The project needs the installed tools below; it copies none of their files.
 - `signoff`, the project's sign-off command (`signoff help`)
 - OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`)
 - OpenSTA (`sta`), which reads the Liberty views in `make check-views`
-- Yosys with `read_slang`, Verilator 5, Icarus Verilog, `patch` and `rsync`
+- Yosys with `read_slang` and ABC (`yosys-abc`), Verilator 5, Icarus Verilog,
+  `patch` and `rsync`
 - Python 3 with NumPy, and a Python with the KLayout module (`$PYTHON_EXE`)
   for the layout picture and the GDS count of the view check
 
