@@ -225,7 +225,38 @@ must.
 Own scripts
 -----------
 
-OWN_SCRIPTS_SECTION
+``make signoff`` ran the own scripts on both databases and ended with exit 1
+after 103 minutes, because two of them fail on the ECO's. Release 1.0's
+passed as in run 12 (RC correlation 1.32%, slack correlation 29.1 ps, SLVT
+share 0.34%).
+
+==============================  ======================================  ========
+Script on the ECO's database    Result                                  Verdict
+==============================  ======================================  ========
+ECC_LOG unit bench              20,000 cycles, both bad copies caught   pass
+Equivalence stand-in            3,074 of 3,074 proved, bad case caught  pass
+Four-state reset, RTL           Icarus cannot build the patched RTL     fail
+Four-state reset, netlist       0 unknown control outputs               pass
+Scan shift                      all 32 chains, 428 cycles at 10 ns      pass
+SLVT share                      0.39%                                   pass
+RC correlation                  5.04% on M7 capacitance (limit 5%)      fail
+Port-register clock report      spread 20.9 / 18.3 / 17.1 ps            pass
+Floorplan                       placed view of the ECO's database       pass
+Views of release 1.1            check-views PASS, 17 of 17 bad cases    pass
+==============================  ======================================  ========
+
+Icarus refuses the patched top, which connects ``store_addr[7:0]`` to the
+log's row input at line 245, ahead of the declaration at line 468 (``Check
+for declaration after use``). Slang and Verilator accept it, so synthesis,
+the bench and sign-off were not affected. Declaring a ``log_read_row``
+beside ``log_syndromes`` and assigning it after the stores would answer it,
+but that changes the patched RTL after this run, and it was not made.
+
+On the ECO's routed wires the flow's M7 capacitance per micron is 5.04%
+under extraction (0.1747 against 0.1840 fF/um, over 4,696 um of M7); the
+other layers are within 3.2%. Routing every net again packed the upper
+layers closer than release 1.0's route, and the flow's RC table is
+release 1.0's.
 
 What was not checked
 ====================

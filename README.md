@@ -60,7 +60,7 @@ Release 1.1 is not signed off. Run 14 is `make signoff` in a clean clone
 signed release 1.0 off again (SIGNOFF PASS) and ended the ECO's sign-off run
 in SIGNOFF OPEN, with 27 checks passed, setup, hold, slew, frozen layout,
 DRC and LVS among them. Two items stand in `signoff/pending` with their
-figures, and one own script fails:
+figures, and two own scripts fail:
 
 - **Equivalence** (a tool item): `signoff` leaves 570 of 8,476 registers
   undecided, all in the state stores' SEC-DED cones, which the resynthesis
@@ -71,10 +71,19 @@ figures, and one own script fails:
   still routes every signal net again. A route of the changed nets alone
   around the held start wiring was tried and left shorts to the new
   registers (`runs/14_ecc_log_release.rst`).
-- **Four-state reset on the patched RTL:** Icarus cannot build it, because
-  the patched top connects `store_addr` to the log before the line that
-  declares it. The check passes on the ECO's netlist and on release 1.0's
-  RTL.
+- **Four-state reset on the patched RTL** (own script): Icarus cannot
+  build it, because the patched top connects `store_addr` to the log before
+  the line that declares it. The check passes on the ECO's netlist and on
+  release 1.0's RTL.
+- **RC correlation on the ECO's wires** (own script): 5.04% on M7
+  capacitance against 5%, since the ECO routes every net again with
+  release 1.0's RC table.
+
+The other own scripts passed on both databases, and `make check-views`
+passed on the views of release 1.1 and caught 17 of 17 bad views. Because
+of the two own scripts, `make signoff` ended with exit 1, after 103 minutes
+on this machine. Release 1.0 (commit 2dea65c, run 12) remains the
+signed-off block.
 
 The worst setup path is now the log's synchronous clear from the `clk`
 reset synchroniser, at +15.1 ps. It meets timing, but it is the reset
@@ -126,7 +135,9 @@ drop, SRAM paths) are estimates.
 | Equivalence with the (resynthesised) RTL | proved | proved | 570 registers undecided by `signoff`; proved by the own stand-in | open (tool) |
 | Line and branch coverage | >= 90% | 99.3% lines, 98.0% branches | 99.4% lines, 98.1% branches | met |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | met |
-OWN_ROWS
+| RC correlation, M2 to M7 | within 5% | 1.32% | 5.04% (M7 capacitance) | open |
+| Four-state reset, RTL and netlist | no unknown control output | 0, 0 | RTL not built by Icarus, netlist 0 | open |
+| Equivalence stand-in, state-store registers | all proved | -- | 3,074 of 3,074 | met |
 | Slack correlation, 95th pct of 2,000 worst | within 30 ps | 29.1 ps | release 1.0's (no global route of the block) | -- |
 
 Run 12's figures of the other targets (port-register clock spread 22.3 ps,
