@@ -7,7 +7,7 @@ Run 14: reworked ECC_LOG ECO and its clean-clone run
 =======================================================
 
 Run 14 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone with an
-empty ``build/`` and the locked limits beside it. The clone was made at
+empty ``build/``, eight flow threads and six sign-off threads. The clone was made at
 commit c3f1f9b, where ``make eco`` rebuilt release 1.0 to its hold and slew
 ECO. Its routed DEF has the SHA-256 sum
 ``5cfbe52691023c32bb02d365a3d89ebd6d884d1aed404d4b6249b84a028c8358``, the
@@ -52,9 +52,8 @@ Four findings of run 13 changed the ECO stage (``eco/ecc_log/eco.tcl``).
   (``u_xing_clk_reset/u_assert_sync/q``) to ``uncorrectable_row[1]``, at
   -5.1 ps, which the estimate had put at +37 ps. It runs through the
   synchronous reset fan-out that gave release 1.0's worst path. The margin
-  is now 60 ps, and
-  long new wires are buffered at 120 um, since global-route parasitics show
-  their load.
+  is now 60 ps, and long new wires are buffered at 120 um, since
+  global-route parasitics show their load.
 
 The patch changed too. The store's syndrome register is now its output port
 ``syndrome_q`` (it was read through a port ``log_syndrome``), so the
@@ -116,8 +115,8 @@ Round       Released    Violations    Run time
 ==========  ==========  ============  ==========
 
 The routed wiring was joined to the placed database, and a net-by-net DEF
-comparison found every held net's wiring unchanged, so 1,282 nets were
-routed again. Sign-off's routing check then found 97 shorts and 288 M2
+comparison found every held net's wiring unchanged, so 1,282 nets (the
+1,246 changed and 36 released) were routed again. Sign-off's routing check then found 97 shorts and 288 M2
 markers between held start wires and the new registers. The SDFH cells
 carry M2 shapes, the ECO placed some of them under release 1.0's M2 wires,
 and the router does not report a violation between two fixed shapes. Each
