@@ -263,6 +263,18 @@ What was not checked
 * The slack correlation stays the base build's (run 12, 29.1 ps): the ECO
   does not pass through global route of the whole block.
 * The ``record`` check compared nothing in this run, since ``--record``
-  wrote the ECO's rows to ``runs/signoff.csv``. RELEASE_LINE
+  wrote the ECO's rows to ``runs/signoff.csv``. The ``--release`` run on
+  the same build (``-j 4``, output folder of its own) compared them and
+  failed only on the open items:
+
+  .. code-block:: text
+
+     ERROR equiv        5 of 6 items passed, 2720 s
+     FAIL  goals        8 of 9 items passed, 0 s
+     PASS  record       17 of 17 items passed, 0 s
+     SIGNOFF FAIL sisteron_lbist_ecc_log (not signed off): 28 passed; failed: equiv, goals; not applicable: antenna, rebuilt, levels, faults
+
+* The ``--release`` run of release 1.0's configuration was not repeated; its
+  ``make signoff`` run gave SIGNOFF PASS with run 12's figures.
 * ``nets_rerouted`` misses its goal, and the route of the changed nets
   alone is not part of the stage (section Routing).

@@ -89,7 +89,11 @@ The worst setup path is now the log's synchronous clear from the `clk`
 reset synchroniser, at +15.1 ps. It meets timing, but it is the reset
 fan-out that gave release 1.0's worst path (+65.9 ps, the configuration
 port's counters), which the new registers were not to make the worst.
-RELEASE_RUN_LINE
+
+`signoff run signoff/sisteron_lbist_ecc_log.toml --release` on run 14's
+build ended in SIGNOFF FAIL: 28 checks passed, the record check among them
+(17 of 17 figures within 2% of `runs/signoff.csv`), and the two open items
+count as failures under the release bars.
 
 ### Hand-off views
 
