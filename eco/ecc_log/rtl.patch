@@ -70,6 +70,28 @@ index 1d59b3e..ee4b49c 100644
        default: begin
          for (int s = 0; s < NUM_SLICES; s++) begin
            if (register_index == REG_SIGNATURE + 8'(s)) begin
+diff --git a/rtl/lbist_control.sv b/rtl/lbist_control.sv
+index 2cc38cf..de3437b 100644
+--- a/rtl/lbist_control.sv
++++ b/rtl/lbist_control.sv
+@@ -451,7 +451,8 @@ module lbist_control #(
+     end
+   end
+ 
+-  // STATUS follows every report; the completed count only armed segments
++  // The status follows every report. The failing slices and the completed
++  // count follow armed segments only, since a not-armed request runs none.
+   always_ff @(posedge clk) begin
+     if (rst) begin
+       last_status       <= 4'b0000;
+@@ -464,7 +465,6 @@ module lbist_control #(
+         fail_slices <= slice_fail;
+       end else if (report_not_armed) begin
+         last_status <= report_status;
+-        fail_slices <= '0;
+       end
+     end
+   end
 diff --git a/rtl/lbist_ecc_log.sv b/rtl/lbist_ecc_log.sv
 new file mode 100644
 index 0000000..3cee061

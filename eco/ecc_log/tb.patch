@@ -243,7 +243,7 @@ index 5863a5b..f33c84f 100644
  
    task automatic complete_report();
 diff --git a/tb/tb_sisteron_lbist.sv b/tb/tb_sisteron_lbist.sv
-index ae618c7..45182e6 100644
+index ae618c7..22970e4 100644
 --- a/tb/tb_sisteron_lbist.sv
 +++ b/tb/tb_sisteron_lbist.sv
 @@ -19,7 +19,8 @@ module tb_sisteron_lbist;
@@ -268,7 +268,11 @@ index ae618c7..45182e6 100644
    initial
      for (int r = 0; r < 256; r++) begin
        shadow_rows[r] = '0;
-@@ -670,6 +676,42 @@ module tb_sisteron_lbist;
+@@ -666,10 +672,45 @@ module tb_sisteron_lbist;
+     if (u_monitor.transfers_quiesce != quiesces)
+       fail($sformatf("%s: quiesce transfer on a not-armed request", label));
+     last_status = 4'b1000;
+-    last_failing = '0;
      check_status_register();
    endtask
  
@@ -311,7 +315,7 @@ index ae618c7..45182e6 100644
    // Registers after a reset of the clk domain
    task automatic check_cleared_registers();
      check_status_register();
-@@ -677,6 +719,7 @@ module tb_sisteron_lbist;
+@@ -677,6 +718,7 @@ module tb_sisteron_lbist;
      check_register(REG_ECC_COUNT, '0);
      check_register(REG_REFUSED, '0);
      check_register(REG_XING_DROP, '0);
@@ -319,7 +323,7 @@ index ae618c7..45182e6 100644
    endtask
  
    // ==========================================================================
-@@ -686,6 +729,9 @@ module tb_sisteron_lbist;
+@@ -686,6 +728,9 @@ module tb_sisteron_lbist;
    task automatic clk_domain_reset_state();
      control_copy = '0;
      inject = '0;
@@ -329,7 +333,7 @@ index ae618c7..45182e6 100644
      load_refused = 0;
      completed_segments = 0;
      last_status = 4'h0;
-@@ -803,6 +849,34 @@ module tb_sisteron_lbist;
+@@ -803,6 +848,34 @@ module tb_sisteron_lbist;
      armed_segment({label, ", segment after reset"}, case_expect);
    endtask
  
@@ -364,7 +368,7 @@ index ae618c7..45182e6 100644
    task automatic run_reset_core();
      logic [127:0] first;
      logic [127:0] second;
-@@ -821,6 +895,12 @@ module tb_sisteron_lbist;
+@@ -821,6 +894,12 @@ module tb_sisteron_lbist;
      core_reset_in_segment("reset in restore, clk stopped", position_restore(), 1);
      u_ring.saturate = 0;
  
@@ -377,7 +381,7 @@ index ae618c7..45182e6 100644
      // In the middle of a write: its last flit meets the crossing in reset
      first = row_value();
      second = row_value();
-@@ -1102,6 +1182,7 @@ module tb_sisteron_lbist;
+@@ -1102,6 +1181,7 @@ module tb_sisteron_lbist;
    endtask
  
    task automatic run_reset_ring();
@@ -385,7 +389,7 @@ index ae618c7..45182e6 100644
      logic [127:0] first;
      logic [127:0] second;
      logic [127:0] data;
-@@ -1124,6 +1205,17 @@ module tb_sisteron_lbist;
+@@ -1124,6 +1204,17 @@ module tb_sisteron_lbist;
      check_register(REG_XING_DROP, '0);
      u_ring.saturate = 0;
  
@@ -403,7 +407,7 @@ index ae618c7..45182e6 100644
      // One ring_clk cycle after the last flit of a write
      first = row_value();
      second = row_value();
-@@ -1185,13 +1277,14 @@ module tb_sisteron_lbist;
+@@ -1185,13 +1276,14 @@ module tb_sisteron_lbist;
  
    // rst_n released just after ring edge 'release_edge'; the request's last flit comes at edge 'last'
    task automatic ring_request_after_rst(input bit is_write, input longint last, input int row,
@@ -419,7 +423,7 @@ index ae618c7..45182e6 100644
      bit lost;
      int drops;
  
-@@ -1201,9 +1294,9 @@ module tb_sisteron_lbist;
+@@ -1201,9 +1293,9 @@ module tb_sisteron_lbist;
      first_flit = release_edge + last - flits + 1;
      assert_rst();
      if (is_write)
@@ -431,7 +435,7 @@ index ae618c7..45182e6 100644
      ring_wait_until(release_edge);
      rst_n = 1'b1;
      drops = u_ring.drops_min;
-@@ -1213,20 +1306,25 @@ module tb_sisteron_lbist;
+@@ -1213,20 +1305,25 @@ module tb_sisteron_lbist;
                       release_edge + last));
      wait_clk(6);
  
@@ -460,7 +464,7 @@ index ae618c7..45182e6 100644
        else if (last < RING_REQUEST_EDGE && !not_ready)
          fail($sformatf("fetch ending at edge %0d after the rst_n release was answered", last));
      end
-@@ -1235,6 +1333,41 @@ module tb_sisteron_lbist;
+@@ -1235,6 +1332,41 @@ module tb_sisteron_lbist;
                       drops + (last < RING_REQUEST_EDGE ? 1 : 0)));
    endtask
  
@@ -502,7 +506,7 @@ index ae618c7..45182e6 100644
    task automatic run_first_access();
      longint release_edge;
      longint clk_release;
-@@ -1314,6 +1447,21 @@ module tb_sisteron_lbist;
+@@ -1314,6 +1446,21 @@ module tb_sisteron_lbist;
      shadow_known[223] = 1;
      check_row(223);
  
@@ -524,7 +528,7 @@ index ae618c7..45182e6 100644
      write_control(1'b1);
      armed_segment("segment after the first accesses", case_expect);
    endtask
-@@ -1693,14 +1841,11 @@ module tb_sisteron_lbist;
+@@ -1693,14 +1840,11 @@ module tb_sisteron_lbist;
    // ecc: single and double errors through ECC_INJECT
    // --------------------------------------------------------------------------
  
@@ -543,7 +547,7 @@ index ae618c7..45182e6 100644
  
      value = '0;
      value[0] = 1'b1;
-@@ -1712,30 +1857,42 @@ module tb_sisteron_lbist;
+@@ -1712,30 +1856,42 @@ module tb_sisteron_lbist;
      write_register(REG_ECC_INJECT, value);
      check_register(REG_ECC_INJECT, value);
  
@@ -594,7 +598,7 @@ index ae618c7..45182e6 100644
    endtask
  
    // Every bit number 0 to 127 as bit_a and as bit_b, in both halves of every
-@@ -1778,7 +1935,16 @@ module tb_sisteron_lbist;
+@@ -1778,7 +1934,16 @@ module tb_sisteron_lbist;
          ecc_corrected++;
        if (inverted == 2)
          ecc_uncorrectable++;
@@ -611,7 +615,7 @@ index ae618c7..45182e6 100644
      always_ready = 0;
      completed_segments += 1024;
      last_status = u_monitor.report_status;
-@@ -1787,15 +1953,91 @@ module tb_sisteron_lbist;
+@@ -1787,15 +1952,91 @@ module tb_sisteron_lbist;
      check_status_register();
    endtask
  
@@ -705,7 +709,7 @@ index ae618c7..45182e6 100644
      ecc_segment("error in a row above L", 40, 1, 12, 13, 1);
      ecc_segment("error in row 65, above L", 65, 4, 12, 13, 1);
      ecc_segment("error in row 130, above L", 130, 6, 20, 0, 0);
-@@ -1803,6 +2045,8 @@ module tb_sisteron_lbist;
+@@ -1803,6 +2044,8 @@ module tb_sisteron_lbist;
      write_register(REG_ECC_INJECT, '0);
      check_register(REG_ECC_INJECT, '0);
      armed_segment("no injection", case_expect);
@@ -714,3 +718,36 @@ index ae618c7..45182e6 100644
      ecc_sweep();
    endtask
  
+@@ -2106,6 +2349,7 @@ module tb_sisteron_lbist;
+   // --------------------------------------------------------------------------
+ 
+   task automatic run_not_armed();
++    logic [63:0]  failing_expect [16];
+     logic [127:0] data;
+ 
+     startup();
+@@ -2134,6 +2378,24 @@ module tb_sisteron_lbist;
+         fail($sformatf("SIGNATURE_%0d changed by a not-armed request: %h", s, data));
+     end
+     check_status_register();
++
++    // Segment failing in slices 0 and 2, then a reload whose first write
++    // clears armed, and a request during it
++    write_row(152, case_rows[152][127:0] ^ 128'h1);
++    write_row(153, case_rows[153][127:0] ^ 128'h1);
++    write_control(1'b1);
++    failing_expect = case_expect;
++    failing_expect[0] = 64'h1;
++    failing_expect[1] = 64'h5;
++    armed_segment("segment failing in slices 0 and 2", failing_expect);
++    write_row(0, case_rows[0][127:0]);
++    sync_config();
++    not_armed_request("not armed after a failing segment");
++    for (int s = 0; s < SLICES; s++) begin
++      read_register(REG_SIGNATURE + s, data);
++      if (data !== {64'h0, failing_expect[3 + s]})
++        fail($sformatf("SIGNATURE_%0d changed by a not-armed request after a failing segment: %h", s, data));
++    end
+   endtask
+ 
+   // One process per run keeps each compiled coroutine small
