@@ -95,24 +95,24 @@ workload = "test=workload"
 start = "build/flow/results/asap7/sisteron_lbist/eco/6_final.odb"
 keep  = ["pins", "pin_order", "outline", "placement"]
 
-# Bounds from the size of the change (runs/14_ecc_log_release.rst): the 679
-# mapped cells, a tap buffer for each of the 112 input bits, a scan-input
+# Bounds from the size of the change: the 694 mapped cells, a tap buffer
+# for each of the 122 input bits read from start registers, a scan-input
 # and at most one scan-enable buffer for each of the 136 registers, and a
-# repair allowance of a fifth of the mapped cells (fill is not counted).
-# Nets: one driven by each added cell, and the release 1.0 nets that the
-# change joins (112 read, 136 chain, at most 136 scan-enable and 136 clock
-# leaf nets, 40 response inputs and the reset net).
+# repair allowance of a tenth of the mapped cells, rounded up (fill is not
+# counted). Nets: one driven by each added cell, and the release 1.0 nets
+# that the change joins (122 read, 136 chain, at most 136 scan-enable and
+# 136 clock leaf nets, 48 old next values and the reset net).
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1199
+max = 1158
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1760
+max = 1737
 
 # ----------------------------------------------------------------------------
 # Outline fixed at RTL freeze

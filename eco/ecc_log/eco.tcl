@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl  ECC_LOG added to the signed-off release 1.0 database
+# eco.tcl  Release 1.1 ECO on the signed-off release 1.0 database
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -111,13 +111,27 @@ foreach { port name } { head_settled_qn u_ring_cdc.head_settled fetch_pending_qn
   dict set taps "$port 0" [pin_net [register $name] QN]
 }
 
-# The response register's changed bits: the old next value enters the
-# change and its output drives D.
-set response_flops [dict create]
+# Synthesis encodes the control state one-hot, and bit 4 is STATE_START
+# (u_control.prime's next value is !rst && armed && state[4]). The
+# equivalence check proves the choice.
+dict set taps "state_start_qn 0" [pin_net [register "u_control.state\[4\]"] QN]
+dict set taps "armed_qn 0" [pin_net [register u_control.armed] QN]
+for { set bit 0 } { $bit < 8 } { incr bit } {
+  dict set taps "fail_slices_qn $bit" [pin_net [register "u_control.fail_slices\[$bit\]"] QN]
+}
+
+# Changed registers: the old next value enters the change and its output
+# drives D.
+set changed_flops [dict create]
 foreach bit $response_bits index [lsearch -all $response_bits *] {
-  set flop [register "u_config_port.rsp_data\[$bit\]"]
-  dict set response_flops $index $flop
-  dict set taps "response_in $index" [pin_net $flop D]
+  dict set changed_flops "response $index" [register "u_config_port.rsp_data\[$bit\]"]
+}
+for { set bit 0 } { $bit < 8 } { incr bit } {
+  dict set changed_flops "fail_slices $bit" [register "u_control.fail_slices\[$bit\]"]
+}
+dict for { key flop } $changed_flops {
+  lassign $key port index
+  dict set taps "${port}_in $index" [pin_net $flop D]
 }
 
 # ============================================================================
@@ -155,7 +169,7 @@ proc bit_net { bit } {
 set clock_pins {}
 set reset_pins {}
 set tap_loads [dict create]
-set response_out [dict create]
+set changed_out [dict create]
 dict for { name cell } [dict get $delta cells] {
   set type [dict get $cell type]
   if { [string match "DFFHQN*" $type] } {
@@ -174,7 +188,8 @@ dict for { name cell } [dict get $delta cells] {
       switch -- $port {
         clk          { lappend clock_pins $iterm }
         rst          { lappend reset_pins $iterm }
-        response_out { dict set response_out $index $iterm }
+        response_out -
+        fail_slices_out { dict set changed_out "[string range $port 0 end-4] $index" $iterm }
         default      { dict lappend tap_loads "$port $index" $iterm }
       }
     } else {
@@ -183,14 +198,13 @@ dict for { name cell } [dict get $delta cells] {
   }
 }
 
-# Outputs of the change drive the response register
-foreach index [dict keys $response_flops] {
-  set flop [dict get $response_flops $index]
+# Outputs of the change drive the changed registers
+dict for { key flop } $changed_flops {
   set d_pin [$flop findITerm D]
   $d_pin disconnect
-  set net [odb::dbNet_create $block "eco_ecc_log_response_$index"]
+  set net [odb::dbNet_create $block "eco_ecc_log_[join $key _]"]
   $d_pin connect $net
-  [dict get $response_out $index] connect $net
+  [dict get $changed_out $key] connect $net
 }
 utl::info FLW 1110 "ECO: [llength $added] cells of the change, [llength $new_flops] registers"
 
@@ -198,8 +212,8 @@ utl::info FLW 1110 "ECO: [llength $added] cells of the change, [llength $new_flo
 # Tap buffers beside the driver of each net read
 # ============================================================================
 # The old net gains one short load, so release 1.0's paths keep their
-# timing, and the new wire hangs on the buffer. The response's old next
-# value is read directly beside its register.
+# timing, and the new wire hangs on the buffer. A changed register's old
+# next value is read directly beside it.
 proc driver_point { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -216,7 +230,7 @@ set fixed_points [dict create]
 set tap_count 0
 dict for { key loads } $tap_loads {
   set net [dict get $taps $key]
-  if { [lindex $key 0] == "response_in" } {
+  if { [lindex $key 0] in { response_in fail_slices_in } } {
     foreach iterm $loads {
       $iterm connect $net
     }
@@ -235,14 +249,14 @@ dict for { key loads } $tap_loads {
   lappend added $buffer
   dict set fixed_points [$buffer getName] 1
 }
-foreach flop [dict values $response_flops] {
+foreach flop [dict values $changed_flops] {
   dict set fixed_points [$flop getName] 1
 }
 
 # ============================================================================
 # First placement: each new cell at the mean of its neighbours
 # ============================================================================
-# Tap buffers and the response register hold; clock and reset nets are left
+# Tap buffers and the changed registers hold; clock and reset nets are left
 # out of the means.
 proc inst_point { inst } {
   lassign [$inst getLocation] x y

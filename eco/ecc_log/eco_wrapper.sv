@@ -1,10 +1,10 @@
 // ============================================================================
-// eco_wrapper.sv  ECC_LOG logic as the ECO adds it to release 1.0
+// eco_wrapper.sv  Logic that the release 1.1 ECO adds
 // ============================================================================
 // Every input is a net of the release 1.0 netlist: a flop's QN where a
 // register is read (the scan flops have no Q), the old next value of the
-// fetch response register, or a named net. The outputs replace the D nets
-// of the changed bits of that register.
+// fetch response and failing-slice registers, or a named net. The outputs
+// replace the D nets of the changed bits of those registers.
 
 module ecc_log_eco (
   input  logic        clk,
@@ -27,7 +27,13 @@ module ecc_log_eco (
   input  logic        row_fetch_2_qn,
   input  logic [7:0]  register_index_qn,
   input  logic [39:0] response_in,
-  output logic [39:0] response_out
+  output logic [39:0] response_out,
+
+  input  logic        state_start_qn,
+  input  logic        armed_qn,
+  input  logic [7:0]  fail_slices_qn,
+  input  logic [7:0]  fail_slices_in,
+  output logic [7:0]  fail_slices_out
 );
 
   localparam logic [7:0] REG_ECC_LOG = 8'h05;
@@ -84,5 +90,16 @@ module ecc_log_eco (
       response_out[index] = response_in[index] || (select && value[BITS[index]]);
     end
   end
+
+  // ==========================================================================
+  // Failing slices
+  // ==========================================================================
+
+  // Release 1.0 cleared STATUS[47:32] at a not-armed report. The old next
+  // value is 0 there, so the register's own value is ORed in to keep it.
+  logic report_not_armed;
+
+  assign report_not_armed = !rst && !state_start_qn && armed_qn;
+  assign fail_slices_out  = fail_slices_in | ({8{report_not_armed}} & ~fail_slices_qn);
 
 endmodule
