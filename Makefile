@@ -204,10 +204,11 @@ signoff: eco
 # The floorplan check gives the utilisation at global placement input, the pin
 # sides, the macros and the M7 reservation of the build. The views step builds
 # the hand-off views, reads them against the sign-off run's tables and shows
-# the view check failing on each bad case. The slack correlation reads the
-# global route, so it runs on the main build only.
+# the view check failing on each bad case. The slack correlation times the
+# last global route of the database against its sign-off run.
 OWN_VIEWS ?= 1
 OWN_SLACK ?= 1
+OWN_SLACK_ARGS ?=
 own-checks:
 	@failed=""; \
 	run() { echo "=== $$1"; shift; "$$@" || failed="$$failed $$name"; }; \
@@ -218,7 +219,7 @@ own-checks:
 	name=rc_correlation;     run "$$name" env ODB=$(FINAL_ODB) LAYER_RC=$(SETUP_DIR)/layer_rc.tcl \
 	                           openroad -no_init -exit -threads 4 scripts/rc_correlation.tcl; \
 	if [ "$(OWN_SLACK)" = 1 ]; then \
-	name=slack_correlation;  run "$$name" python3 scripts/slack_correlation.py; fi; \
+	name=slack_correlation;  run "$$name" python3 scripts/slack_correlation.py $(OWN_SLACK_ARGS); fi; \
 	name=port_clock;         run "$$name" env ODB=$(FINAL_ODB) openroad -no_init -exit -threads 4 scripts/port_clock_report.tcl; \
 	name=floorplan;          run "$$name" python3 scripts/check_floorplan.py --odb $(OWN_PLACE_ODB) \
 	                           --input-odb $(RESULTS)/3_2_place_iop.odb --setup $(SETUP_MK) --config flow/config.mk \

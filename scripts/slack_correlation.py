@@ -4,6 +4,7 @@
 # ============================================================================
 # Usage: slack_correlation.py [--grt-odb 5_1_grt.odb] [--signoff sta.tsv]
 #                             [--sdc constraints/func.sdc] [--layer-rc layer_rc.tcl]
+#                             [--work DIR]
 #
 # The global-route side is timed here with the flow's layer RC and its
 # global-route estimate, and with the sign-off mode's SDC read as sign-off
@@ -19,7 +20,6 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 RESULTS = os.path.join(ROOT, "build", "flow", "results", "asap7", "sisteron_lbist", "base")
-WORK = os.path.join(ROOT, "build", "checks", "slack_correlation")
 LIB_PARTS = [("AO", "211120.lib.gz"), ("INVBUF", "220122.lib.gz"), ("OA", "211120.lib.gz"), ("SEQ", "220123.lib"),
              ("SIMPLE", "211120.lib.gz")]
 
@@ -96,24 +96,24 @@ def read_signoff(path):
 # ----------------------------------------------------------------------------
 # Global-route slack
 # ----------------------------------------------------------------------------
-def time_global_route(odb, sdc, layer_rc, mode, corner):
+def time_global_route(odb, sdc, layer_rc, mode, corner, work):
     libs = [f"{FLOW_HOME}/platforms/asap7/lib/NLDM/asap7sc7p5t_{part}_{flavour}VT_{corner}_nldm_{end}"
             for flavour in ("L", "SL", "R") for part, end in LIB_PARTS]
     libs += [f"{FLOW_HOME}/platforms/asap7/lib/NLDM/{ram}.lib" for ram in ("fakeram_256x128", "fakeram_256x64")]
     for path in libs:
         if not os.path.isfile(path):
             fail(f"{path} not found")
-    out = os.path.join(WORK, "grt_slack.tsv")
+    out = os.path.join(work, "grt_slack.tsv")
     if os.path.exists(out):
         os.remove(out)
-    script = os.path.join(WORK, "grt_slack.tcl")
+    script = os.path.join(work, "grt_slack.tcl")
     with open(script, "w") as handle:
         handle.write(SESSION.format(libs=" ".join(libs), odb=odb, layer_rc=layer_rc, mode=mode, corner=corner,
-                                    root=ROOT, sdc=sdc, out=out, work=WORK))
-    log = os.path.join(WORK, "grt_slack.log")
+                                    root=ROOT, sdc=sdc, out=out, work=work))
+    log = os.path.join(work, "grt_slack.log")
     with open(log, "w") as handle:
         result = subprocess.run(["openroad", "-no_splash", "-no_init", "-exit", "-threads", "4", script],
-                                stdout=handle, stderr=subprocess.STDOUT, cwd=WORK)
+                                stdout=handle, stderr=subprocess.STDOUT, cwd=work)
     if result.returncode != 0 or not os.path.isfile(out):
         fail(f"global-route timing did not finish, see {log}")
     rows = []
@@ -142,16 +142,18 @@ parser.add_argument("--mode", default="func")
 parser.add_argument("--corner", default="SS")
 parser.add_argument("--count", type=int, default=2000)
 parser.add_argument("--limit-ps", type=float, default=30.0)
+parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "slack_correlation"))
 arguments = parser.parse_args()
 
 for path in (arguments.grt_odb, arguments.signoff, arguments.sdc, arguments.layer_rc):
     if not os.path.isfile(path):
         fail(f"{path} not found")
-os.makedirs(WORK, exist_ok=True)
+work = os.path.abspath(arguments.work)
+os.makedirs(work, exist_ok=True)
 
 signed = read_signoff(arguments.signoff)
 estimated = time_global_route(os.path.abspath(arguments.grt_odb), os.path.abspath(arguments.sdc),
-                              os.path.abspath(arguments.layer_rc), arguments.mode, arguments.corner)
+                              os.path.abspath(arguments.layer_rc), arguments.mode, arguments.corner, work)
 
 # ----------------------------------------------------------------------------
 # Compare

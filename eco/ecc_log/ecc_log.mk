@@ -93,18 +93,9 @@ $(ECC_RESULTS)/6_0_ecc_log_placed.odb: $(ECO_RESULTS)/6_final.gds $(ECC_DIR)/del
 	  FLOW_ECO_SOURCE=$(ECO_RESULTS) FLOW_ECO_DELTA=$(ECC_DIR)/delta.json FLOW_ECO_CHAINS=$(REPORTS)/scan_chains.txt \
 	  $(ECC_ECO_SETTINGS) $(BACKEND_DONT_USE)
 
-# ECC_ROUTE_METHOD=changed routes only the changed nets, in rounds of a
-# scratch session that holds every other wire; all routes every signal net
-# again (eco_route.tcl).
-ECC_ROUTE_METHOD  ?= all
-ECC_ROUTE_SCRIPTS  = eco/ecc_log/eco_route.tcl eco/ecc_log/eco_route_changed.tcl eco/ecc_log/route_release.py \
-                     eco/ecc_log/route_round.py eco/ecc_log/route_copy.py eco/ecc_log/wires.py
-ECC_ROUTE_SETTINGS = FLOW_ECO_ROUTE_METHOD=$(ECC_ROUTE_METHOD) FLOW_ECO_SPACING_MARGIN=0.014 FLOW_ECO_ROUTE_ROUNDS=4 \
-                     FLOW_ECO_ROUTE_ITERATIONS=20
-
-$(ECC_RESULTS)/6_final.gds: $(ECC_RESULTS)/6_0_ecc_log_placed.odb $(ECC_ROUTE_SCRIPTS)
+$(ECC_RESULTS)/6_final.gds: $(ECC_RESULTS)/6_0_ecc_log_placed.odb eco/ecc_log/eco_route.tcl
 	$(ORFS) run FLOW_VARIANT=ecc_log RUN_SCRIPT=$(CURDIR)/eco/ecc_log/eco_route.tcl RUN_LOG_NAME_STEM=6_0_ecc_log_route \
-	  $(ECC_ROUTE_SETTINGS) $(BACKEND_DONT_USE)
+	  $(BACKEND_DONT_USE)
 	$(ORFS) FLOW_VARIANT=ecc_log do-6_report do-gds $(BACKEND_DONT_USE)
 
 # ============================================================================
@@ -117,9 +108,14 @@ ecc-unit: $(ECC_STAMP)
 	eco/ecc_log/unit_test.sh $(ECC_SRC) $(ECC_DIR)/unit
 
 ecc-sources: $(ECC_STAMP)
-	signoff run $(ECC_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	signoff run $(ECC_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(BUILD_DIR)/signoff/ecc_sources
 
+# The ECO's last global route is that of its placement stage, and its
+# setup slack is compared with the ECO's own sign-off run.
+ECC_SLACK_ARGS = --grt-odb $(ECC_RESULTS)/6_0_ecc_log_placed.odb \
+                 --signoff $(BUILD_DIR)/signoff/sisteron_lbist_ecc_log/timing/func/SS/sta.tsv \
+                 --work $(BUILD_DIR)/checks/slack_correlation_ecc_log
 ecc-own-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory ecc-unit || status=1; \
@@ -128,7 +124,8 @@ ecc-own-checks:
 	  eco/ecc_log/placed_view.tcl > $(ECC_DIR)/placed_view.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory own-checks FINAL_ODB=$(ECC_RESULTS)/6_final.odb \
 	  FINAL_NETLIST=$(ECC_RESULTS)/6_final.v OWN_CHAINS=$(ECC_REPORTS)/scan_chains.txt \
-	  OWN_PLACE_ODB=$(ECC_DIR)/placed_view.odb OWN_DESIGN_JSON=$(ECC_JSON) OWN_SLACK=0 || status=1; \
+	  OWN_PLACE_ODB=$(ECC_DIR)/placed_view.odb OWN_DESIGN_JSON=$(ECC_JSON) \
+	  OWN_SLACK_ARGS="$(ECC_SLACK_ARGS)" || status=1; \
 	exit $$status
 
 # ============================================================================

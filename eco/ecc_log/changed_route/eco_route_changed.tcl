@@ -1,7 +1,8 @@
 # ============================================================================
 # eco_route_changed.tcl  Changed nets routed around the held start wiring
 # ============================================================================
-# Sourced by eco_route.tcl, with the placed database read.
+# Sourced by eco_route.tcl with FLOW_ECO_ROUTE_METHOD=changed at commit
+# 0760f80, with the placed database read. The build no longer uses it.
 
 # The detailed router's incremental mode on the placed database stopped
 # with DRT-1231 and moved start wires (FIXED ones too), so the changed nets
