@@ -137,6 +137,8 @@ At the i-th shift edge of window w:
 * For w >= 1, the sampled ``chain_so`` word, with masked chains forced to 0,
   is compacted into the slice MISRs (section 4.3).
 
+Inside a segment, ``chain_si`` is free at edges that are not shift edges.
+
 Because the core shifts the first bit of a window to the scan-out end after L
 shifts, window N leaves every chain exactly as window 0 found it. Chains
 shorter than L must be padded at their scan-in end by the integration.
@@ -394,7 +396,10 @@ Index   Name               Access  Fields
                                    load_refused (section 5.2), [31:16] armed
                                    segments completed (wraps), [47:32]
                                    slices whose signature failed in the last
-                                   segment (bit s for slice s)
+                                   segment (bit s for slice s). [3:0] and
+                                   [47:32] change at the edge at which
+                                   ``hs_done_valid`` rises and [31:16] at the
+                                   next edge. [4] falls at D.
 0x01    ECC_INJECT         RW      [0] enable, [1] double, [15:8] row,
                                    [19:16] slice, [30:24] bit_a, [38:32] bit_b
 0x02    ECC_COUNT          RO      [15:0] words corrected, [31:16] words
@@ -419,9 +424,9 @@ All registers are cleared by a reset of the ``clk`` domain.
 
 While ECC_INJECT is enabled, every save window stores the codeword of slice
 ``slice`` at row ``row`` with bit ``bit_a`` inverted, and bit ``bit_b`` too
-when ``double`` is set. Bit numbers follow section 4.4, and ``bit_b`` must
-differ from ``bit_a``. A bit number above 71 inverts nothing. A row at or
-above L is never written, so nothing is injected.
+when ``double`` is set. Bit numbers follow section 4.4, and ``bit_b`` equal to
+``bit_a`` inverts that bit once. A bit number above 71 inverts nothing. A row
+at or above L is never written, so nothing is injected.
 
 6.1 ECC error log
 -----------------
@@ -603,8 +608,9 @@ a consumed packet leaves only empty cycles, so the rule holds on every
 segment of the ring.
 
 A cycle with ``ring_in_valid`` low inside a packet ends that packet. Its
-remaining flits are never sent on, and a write or fetch cut short is dropped
-and counted in the ring drop count. The next flit is then taken as a header.
+remaining flits are never sent on, and a write or fetch addressed to this
+stop (hop = 0) that is cut short is dropped and counted in the ring drop
+count. The next flit is then taken as a header.
 A flit that directly follows a complete packet is also taken as a header, but
 only a low cycle frames the stop again after its reset (section 7.2). A
 packet that a reset of this stop cuts reaches the later stops as a packet cut
@@ -674,8 +680,9 @@ repeated. A fetch that is dropped, because the queue was full, the crossing
 was in reset or a low cycle cut it short, leaves polls not-ready until a
 later fetch is accepted and completes. The last accepted fetch therefore
 owns the buffer, and a ready answer never carries a row that software did
-not fetch last. After a reset of the crossing the buffer holds no response,
-and polls are answered not-ready until a fetch completes.
+not fetch last. A poll whose header is sampled at ``ring_clk`` edge 3 or
+later after a crossing reset falls finds no response, and polls are answered
+not-ready until a fetch completes.
 
 While ``clk`` runs and no segment runs, a fetch has completed for a poll
 whose header is sampled 8 or more ``ring_clk`` edges after the edge that
@@ -687,16 +694,18 @@ waits for the configuration SRAM's port and may take longer.
 
 Writes and fetches addressed to the stop enter a two-entry queue in the
 crossing and are performed on the ``clk`` side in arrival order, so a fetch
-after a write to the same row returns the written data. An entry is held from
-the edge that samples the request's last flit until the ``clk`` side has
-performed it and the release has crossed back. While ``clk`` runs at its
-functional period, a request whose last flit is sampled 2 ``ring_clk`` edges
-after that edge still finds the entry held, and one sampled 3 or more edges
-after it finds the entry free. This hold of 2 edges was measured at 16 phases
-of ``clk`` to ``ring_clk`` over a ``clk`` period in the testbench run
-``ring_traffic``, and was the same at every phase. A request that finds both
-entries held, or arrives while the crossing is in reset, is dropped and
-counted in the ring drop count.
+after a write to the same row returns the written data. A request enters the
+queue at the ``ring_clk`` edge after the one that samples its last flit, so
+``ring_clk`` must run one more edge after a packet before it stops. An entry
+is held from the edge that samples the request's last flit until the ``clk``
+side has performed it and the release has crossed back. While ``clk`` runs at
+its functional period (0.909 ns, or up to 1% longer), a request whose last
+flit is sampled 2 ``ring_clk`` edges after that edge still finds the entry
+held, and one sampled 3 or more edges after it finds the entry free. This hold
+of 2 edges was measured at 16 phases of ``clk`` to ``ring_clk`` over a ``clk``
+period in the testbench run ``ring_traffic``, and was the same at every phase.
+A request that finds both entries held, or arrives while the crossing is in
+reset, is dropped and counted in the ring drop count.
 
 Requests are never dropped while ``clk`` runs at its functional period and no
 segment runs. The shortest request, a fetch, takes 2 flits, so last flits are
@@ -708,6 +717,10 @@ stopped no entry is released, so requests can then be dropped at any spacing.
 
 The ring drop count is 8 bits, saturating, held in the ring stop and cleared
 only by ``ring_rst_n``. It is returned in the aux field of every served poll.
+A poll's aux includes every drop whose last flit, or the low cycle that cut
+it, was sampled before the poll's header. Requests counted at an ``rst_n``
+reset are included from a header sampled at ``ring_clk`` edge 3 after the
+fall.
 
 When either reset asserts, both halves of the crossing are reset. A request in
 the queue at that moment is either performed exactly once or not at all, never
