@@ -696,11 +696,11 @@ Writes and fetches addressed to the stop enter a two-entry queue in the
 crossing and are performed on the ``clk`` side in arrival order, so a fetch
 after a write to the same row returns the written data. A request enters the
 queue at the ``ring_clk`` edge after the one that samples its last flit, so
-``ring_clk`` must run one more edge after a packet before it stops. An entry
-is held from the edge that samples the request's last flit until the ``clk``
-side has performed it and the release has crossed back. While ``clk`` runs at
-its functional period (0.909 ns, or up to 1% longer), a request whose last
-flit is sampled 2 ``ring_clk`` edges after that edge still finds the entry
+``ring_clk`` must run one more edge after a packet before it stops. Its entry
+is then held until the ``clk`` side has performed it and the release has
+crossed back. While ``clk`` runs at its functional period (0.909 ns, or up to
+1% longer), a request whose last flit is sampled 2 ``ring_clk`` edges after
+the edge that sampled the earlier request's last flit still finds the entry
 held, and one sampled 3 or more edges after it finds the entry free. This hold
 of 2 edges was measured at 16 phases of ``clk`` to ``ring_clk`` over a ``clk``
 period in the testbench run ``ring_traffic``, and was the same at every phase.
