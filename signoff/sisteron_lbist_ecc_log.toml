@@ -95,12 +95,12 @@ workload = "test=workload"
 start = "build/flow/results/asap7/sisteron_lbist/eco/6_final.odb"
 keep  = ["pins", "pin_order", "outline", "placement"]
 
-# Bounds from the size of the change: the 694 mapped cells, a tap buffer
-# for each of the 122 input bits read from start registers, a scan-input
-# and at most one scan-enable buffer for each of the 136 registers, and a
-# repair allowance of a tenth of the mapped cells, rounded up (fill is not
+# Bounds from the size of the change: the 696 mapped cells, a tap buffer
+# for each of the 121 bits read from start nets, a scan-input and at most
+# one scan-enable buffer for each of the 136 registers, and a repair
+# allowance of a tenth of the mapped cells, rounded up (fill is not
 # counted). Nets: one driven by each added cell, and the release 1.0 nets
-# that the change joins (122 read, 136 chain, at most 136 scan-enable and
+# that the change joins (121 read, 136 chain, at most 136 scan-enable and
 # 136 clock leaf nets, 48 old next values and the reset net).
 [[goal]]
 figure = "cells_moved"
@@ -108,7 +108,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1158
+max = 1159
 
 [[goal]]
 figure = "nets_rerouted"

@@ -111,11 +111,7 @@ foreach { port name } { head_settled_qn u_ring_cdc.head_settled fetch_pending_qn
   dict set taps "$port 0" [pin_net [register $name] QN]
 }
 
-# Synthesis encodes the control state one-hot, and bit 4 is STATE_START
-# (u_control.prime's next value is !rst && armed && state[4]). The
-# equivalence check proves the choice.
-dict set taps "state_start_qn 0" [pin_net [register "u_control.state\[4\]"] QN]
-dict set taps "armed_qn 0" [pin_net [register u_control.armed] QN]
+dict set taps "segment_completed_d 0" [pin_net [register u_control.segment_completed] D]
 for { set bit 0 } { $bit < 8 } { incr bit } {
   dict set taps "fail_slices_qn $bit" [pin_net [register "u_control.fail_slices\[$bit\]"] QN]
 }

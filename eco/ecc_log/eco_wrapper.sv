@@ -29,8 +29,7 @@ module ecc_log_eco (
   input  logic [39:0] response_in,
   output logic [39:0] response_out,
 
-  input  logic        state_start_qn,
-  input  logic        armed_qn,
+  input  logic        segment_completed_d,
   input  logic [7:0]  fail_slices_qn,
   input  logic [7:0]  fail_slices_in,
   output logic [7:0]  fail_slices_out
@@ -95,11 +94,13 @@ module ecc_log_eco (
   // Failing slices
   // ==========================================================================
 
-  // Release 1.0 cleared STATUS[47:32] at a not-armed report. The old next
-  // value is 0 there, so the register's own value is ORed in to keep it.
-  logic report_not_armed;
+  // Release 1.0 clears the failing slices at a not-armed report as well.
+  // The register's own value is ORed into its old next value wherever the
+  // next value of segment_completed (!rst && report_armed) is 0, which
+  // gives the patched RTL's hold in every state, reachable or not.
+  logic hold;
 
-  assign report_not_armed = !rst && !state_start_qn && armed_qn;
-  assign fail_slices_out  = fail_slices_in | ({8{report_not_armed}} & ~fail_slices_qn);
+  assign hold            = !rst && !segment_completed_d;
+  assign fail_slices_out = fail_slices_in | ({8{hold}} & ~fail_slices_qn);
 
 endmodule
