@@ -74,8 +74,12 @@ $(ECC_DIR)/delta.json: $(ECC_DIR)/synth.sum eco/ecc_log/eco_wrapper.sv eco/ecc_l
 # ============================================================================
 # The ECO on the signed-off database, then its final report and GDS
 # ============================================================================
+# Hold of the change is repaired to 20 ps on global-route parasitics, since
+# that estimate put a new register's direct scan hop some 10 ps above its
+# extracted hold at FF.
 ECC_ECO_SETTINGS = FLOW_ECO_TAP_BUFFER=BUFx2_ASAP7_75t_L FLOW_ECO_LEAF_SINKS=4 FLOW_ECO_SEARCH_ROWS=12 FLOW_ECO_PAD_SITES=1 \
-                   FLOW_ECO_SLEW_MARGIN=40 FLOW_ECO_MAX_WIRE=120 FLOW_ECO_GRT_SETUP_MARGIN=100 FLOW_ECO_REPAIR_ROUNDS=2 \
+                   FLOW_ECO_SLEW_MARGIN=40 FLOW_ECO_MAX_WIRE=120 FLOW_ECO_GRT_SETUP_MARGIN=100 FLOW_ECO_HOLD_MARGIN=20 \
+                   FLOW_ECO_REPAIR_ROUNDS=2 \
                    FLOW_ECO_FILL_CELLS='FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL' \
                    FLOW_ECO_CHAIN_LIMIT=300
 ecc-eco: $(ECC_RESULTS)/6_final.gds
