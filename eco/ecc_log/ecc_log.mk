@@ -97,9 +97,16 @@ $(ECC_RESULTS)/6_0_ecc_log_placed.odb: $(ECO_RESULTS)/6_final.gds $(ECC_DIR)/del
 	  FLOW_ECO_SOURCE=$(ECO_RESULTS) FLOW_ECO_DELTA=$(ECC_DIR)/delta.json FLOW_ECO_CHAINS=$(REPORTS)/scan_chains.txt \
 	  $(ECC_ECO_SETTINGS) $(BACKEND_DONT_USE)
 
-$(ECC_RESULTS)/6_final.gds: $(ECC_RESULTS)/6_0_ecc_log_placed.odb eco/ecc_log/eco_route.tcl
+$(ECC_RESULTS)/6_0_ecc_log_routed.odb: $(ECC_RESULTS)/6_0_ecc_log_placed.odb eco/ecc_log/eco_route.tcl
 	$(ORFS) run FLOW_VARIANT=ecc_log RUN_SCRIPT=$(CURDIR)/eco/ecc_log/eco_route.tcl RUN_LOG_NAME_STEM=6_0_ecc_log_route \
 	  $(BACKEND_DONT_USE)
+	mv $(ECC_RESULTS)/6_1_fill.odb $@
+
+# Paths of the change still under 10 ps at the slow corner on the flow's
+# extraction take SLVT cells of the same footprint, with the routing kept.
+$(ECC_RESULTS)/6_final.gds: $(ECC_RESULTS)/6_0_ecc_log_routed.odb eco/ecc_log/eco_vt.tcl
+	$(ORFS) run FLOW_VARIANT=ecc_log RUN_SCRIPT=$(CURDIR)/eco/ecc_log/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_ecc_log_vt \
+	  CORNERS=slow FLOW_ECO_VT_MARGIN=10 $(BACKEND_DONT_USE)
 	$(ORFS) FLOW_VARIANT=ecc_log do-6_report do-gds $(BACKEND_DONT_USE)
 
 # ============================================================================
