@@ -104,7 +104,9 @@ $(ECC_RESULTS)/6_0_ecc_log_routed.odb: $(ECC_RESULTS)/6_0_ecc_log_placed.odb eco
 
 # Paths of the change still under 10 ps at the slow corner on the flow's
 # extraction take SLVT cells of the same footprint, with the routing kept.
-$(ECC_RESULTS)/6_final.gds: $(ECC_RESULTS)/6_0_ecc_log_routed.odb eco/ecc_log/eco_vt.tcl
+$(ECC_RESULTS)/6_final.gds: $(ECC_RESULTS)/6_0_ecc_log_routed.odb eco/ecc_log/eco_vt_extract.tcl eco/ecc_log/eco_vt.tcl
+	$(ORFS) run FLOW_VARIANT=ecc_log RUN_SCRIPT=$(CURDIR)/eco/ecc_log/eco_vt_extract.tcl \
+	  RUN_LOG_NAME_STEM=6_0_ecc_log_vt_extract CORNERS=slow $(BACKEND_DONT_USE)
 	$(ORFS) run FLOW_VARIANT=ecc_log RUN_SCRIPT=$(CURDIR)/eco/ecc_log/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_ecc_log_vt \
 	  CORNERS=slow FLOW_ECO_VT_MARGIN=10 $(BACKEND_DONT_USE)
 	$(ORFS) FLOW_VARIANT=ecc_log do-6_report do-gds $(BACKEND_DONT_USE)

@@ -13,11 +13,7 @@ set_propagated_clock [all_clocks]
 # ============================================================================
 # Extracted parasitics of the routed database
 # ============================================================================
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/6_0_ecc_log_vt.spef
-write_spef $spef
-read_spef $spef
+read_spef $::env(RESULTS_DIR)/6_0_ecc_log_vt.spef
 report_worst_slack -max
 
 # ============================================================================
