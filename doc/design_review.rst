@@ -194,10 +194,10 @@ before the ECO was made.
 ====  ============================================  ===========  ========================================  ========================================
 No.   Failing case                                  Severity     Fix, or reason for none                   Covered by
 ====  ============================================  ===========  ========================================  ========================================
-22    The first draft chose the logged slice from   high         The log takes the stores' registered      The ECO's sign-off run (runs/13) times
+22    The first draft chose the logged slice from   high         The log takes the stores' registered      The ECO's sign-off run (run 16) times
       the stores' unregistered outcome flags. The                flags and a copy of the syndromes         every new register in both modes at
-      path ran from each store's syndrome register               registered one cycle later, so every      every corner (setup at SS still misses
-      through the decoder's outcome logic, the                   path into an entry starts at a register   by 21.8 ps there); the bench runs check
+      path ran from each store's syndrome register               registered one cycle later, so every      every corner, and all of them meet
+      through the decoder's outcome logic, the                   path into an entry starts at a register   setup and hold; the bench runs check
       lowest-slice choice and the syndrome select                (136 new flops in all). A word is now     every logged row and syndrome.
       into the log, about 180 um across the die.                 logged four edges after the SRAM read
       The first ECO placement showed -189 ps on it               of its row.
@@ -213,9 +213,9 @@ No.   Failing case                                  Severity     Fix, or reason 
       specification said both "takes a word only                 takes a word while its valid bit is 0     ``make ecc-unit`` (clear with a word).
       while valid is 0" and "clear first, then                   or at the edge of a clearing write.
       log".
-25    "Chain position i" named the row ambiguously, medium       The row is defined by the shift edges     ``+test=ecc`` checks the row of every
-      since section 9 numbers flops from the                     of windows 0 and N (section 3.2).         logged word.
-      scan-in end.
+25    "Chain position i" named the row              medium       The row is defined by the shift edges     ``+test=ecc`` checks the row of every
+      ambiguously, since section 9 numbers flops                 of windows 0 and N (section 3.2).         logged word.
+      from the scan-in end.
 26    The edge at which a word is logged, and the   medium       Section 6.1 gives the edge and the        ``+test=ecc``: a double injection with
       injections that invert one bit or none,                    injection cases: one bit above 71 or      one bit above 71 logs a corrected word;
       were not stated. A double injection with                   ``bit_b`` equal to ``bit_a`` logs a       rows at or above L and slice 11 log

@@ -155,9 +155,9 @@ Chains                                 Clock         Flops each      Scan output
 6                                      ``clk``       268             as shifted in
 7                                      ``clk``       260             as shifted in
 8                                      ``clk``       269             inverted
-9                                      ``clk``       300             as shifted in
-10                                     ``clk``       259             inverted
-12                                     ``clk``       288             as shifted in
+9                                      ``clk``       292             as shifted in
+10                                     ``clk``       266             as shifted in
+12                                     ``clk``       289             inverted
 22, 23                                 ``clk``       273             inverted
 30, 31                                 ``ring_clk``  300             as shifted in (even length)
 =====================================  ============  ==============  =================================
@@ -392,16 +392,22 @@ below rest on it and are estimates.
 ==============
 
 Release 1.1 adds the register ECC_LOG (interface specification, section
-6.1) by an ECO on the database of release 1.0. For the chip nothing else
-changes: the outline, every pin, its layer and position, the M7 channels,
-the supply pins, the clocks and resets, the handshake and the port budgets
-are those of release 1.0. The new registers are clocked by ``clk`` from the
-leaves of the existing tree and cleared by the ``clk`` domain's reset; none
-of them drives a port. The ECO changed the scan chains of section 6.2 and
-the views of section 10, which are built from the ECO's database.
-The ECO's sign-off run (run 15) times every port against its budget at every
-corner again, and the views of section 10 carry that run's port timing. The
-figures printed in sections 9.2 and 10 are release 1.0's (run 12). Runs 13
-to 15 put the same registers on the same chains, so the chain lengths of
-section 6.2 hold for each of them.
+6.1) by an ECO on the database of release 1.0. It also keeps STATUS
+[47:32], the slices that failed in the last armed segment, through a
+not-armed request, as the interface specification requires (sections 4.3,
+5.2 and 6); release 1.0 cleared them there. Software that reads STATUS
+after a failing segment therefore finds the failing slices even when a
+request made during a reload was answered not armed.
+
+For the chip nothing else changes: the outline, every pin, its layer and
+position, the M7 channels, the supply pins, the clocks and resets, the
+handshake and the port budgets are those of release 1.0. The new registers
+are clocked by ``clk`` from the leaves of the existing tree and cleared by
+the ``clk`` domain's reset; none of them drives a port. The ECO changed the
+scan chains of section 6.2 and the views of section 10, which are built
+from the ECO's database. The ECO's sign-off run (run 16) times every port
+against its budget at every corner again, and the views of section 10 carry
+that run's port timing. The figures printed in sections 9.2 and 10 are
+release 1.0's (run 12), and the chain lengths of section 6.2 are those of
+run 16.
 

@@ -31,6 +31,7 @@ Run   Commit   Stage reached    WNS (ps)  TNS      Hold    Overflow  DRC    Area
 13    8d183c8  ECO, sign-off    -21.8     -59.6    +4.2    0         0      7,133
 14    f15c580  make signoff     +15.1     0        +4.5    0         0      7,142
 15    35b4938  make signoff     +48.5     0        +5.3    0         0      7,143
+16    bd90e93  make signoff     +12.5     0        +4.6    0         0      7,144
 ====  =======  ===============  ========  =======  ======  ========  =====  ==========
 
 Run 06 rebuilt the frozen RTL on the current flow to measure the RC table
@@ -55,12 +56,15 @@ clean clone, with the ECO repaired on global-route parasitics; its row gives
 the ECO's figures, and its release 1.0 figures equal run 12's. Run 15 is ``make signoff`` of both configurations again, from an
 empty ``build/`` on a new machine, with the patched top fixed for Icarus
 and a 100 ps repair margin; a route of the changed nets alone was tried in
-it and stopped. Run 03a was the scratch build of the back-end scripts on the placement of
+it and stopped. Run 16 is ``make signoff`` of both configurations from an
+empty ``build/``, with the failing slices of STATUS kept through a
+not-armed report, a 20 ps hold margin and the VT stage after the route; it
+measures the slack correlation on the ECO's own global route. Run 03a was the scratch build of the back-end scripts on the placement of
 run 02b, before the scan enable bound; run 03b is the main build on the
 frozen RTL. Hold in run 03b is the flow's figure at SS and in run 04 sign-off's
 worst over all corners (FF).
 
 ``placed.png`` (run 02b), ``routed.png`` (run 10 after the ECO, and the
-same file again from run 12) and ``routed_ecc_log.png`` (run 15) are drawn by
+same file again from run 12) and ``routed_ecc_log.png`` (run 16) are drawn by
 ``flow/scripts/picture.py`` (``make flow-picture``, with ``PICTURE_ODB`` set
 to the database).

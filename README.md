@@ -19,7 +19,7 @@ no flat-timing script across levels.
 
 ![Routed layout](runs/routed_ecc_log.png)
 
-The picture shows the routed block after the ECC_LOG ECO (run 15): six SRAMs
+The picture shows the routed block after the ECC_LOG ECO (run 16): six SRAMs
 upright against the north edge, the slice columns in the south band above
 the chain pins, the reserved M7 channels as vertical outlines, and fill in
 every free row. `runs/routed.png` is release 1.0's.
@@ -28,9 +28,11 @@ every free row. `runs/routed.png` is release 1.0's.
 
 Release 1.1 adds one read-only register, ECC_LOG at index 0x05, which locates
 the first corrected and the first uncorrectable word of the state store since
-the log was last cleared (interface specification, section 6.1). It was made
-as a functional ECO on the signed-off release 1.0 database, not by rebuilding
-the block:
+the log was last cleared (interface specification, section 6.1). It also
+keeps STATUS [47:32], the slices that failed in the last armed segment,
+through a not-armed request (sections 4.3, 5.2 and 6), where release 1.0
+cleared them. Both were made as a functional ECO on the signed-off release
+1.0 database, not by rebuilding the block:
 
 - The RTL and testbench changes are patches (`eco/ecc_log/rtl.patch`,
   `eco/ecc_log/tb.patch`) that `make` applies to a copy under
@@ -38,16 +40,22 @@ the block:
   configuration are unchanged, and `make signoff` still builds and signs off
   its database.
 - `eco/ecc_log/eco.tcl` adds the logic on release 1.0's database after its
-  hold and slew ECO: 679 cells mapped by Yosys from the patched
-  `lbist_ecc_log.sv`, a tap buffer on each net that it reads, its 136
-  registers on the nearest leaves of the `clk` tree and on ten of the `clk`
-  scan chains with buffers of their own on scan input and scan enable, and
-  timing repair of the new cells only, on global-route parasitics. Fill is
+  hold and slew ECO: 696 cells mapped by Yosys from the patched RTL
+  (`lbist_ecc_log.sv`, and in `eco/ecc_log/eco_wrapper.sv` the log's field
+  of the fetch response and the hold of the failing slices), a tap buffer on
+  each net that it reads, its 136 registers on the nearest leaves of the
+  `clk` tree and on ten of the `clk` scan chains with buffers of their own
+  on scan input and scan enable, and timing repair of the new cells only, on
+  global-route parasitics, to 100 ps of setup and 20 ps of hold. Fill is
   taken away only under new cells and put back beside them; no start cell
-  moves. `eco/ecc_log/eco_route.tcl` then routes every signal net again
-  with the placement kept. A route of the changed nets alone
-  (`ECC_ROUTE_METHOD=changed`) is in the repository but did not finish in
-  run 15.
+  moves. `eco/ecc_log/eco_route.tcl` then routes every signal net again from
+  that global route with the placement kept, and `eco/ecc_log/eco_vt.tcl`
+  gives the new cells on paths under 10 ps of setup at the slow corner, on
+  the flow's extraction, SLVT cells of the same footprint, with the routing
+  kept.
+- A route of the changed nets alone, tried in runs 13 to 15, is kept in
+  `eco/ecc_log/changed_route/`, outside the build and CI; it runs at commit
+  0760f80 with `ECC_ROUTE_METHOD=changed`.
 - `signoff/sisteron_lbist_ecc_log.toml` signs the ECO off against the
   patched RTL, with release 1.0's placement, pins, pin order and outline
   frozen (`[frozen]`).
@@ -58,46 +66,47 @@ the block:
 Releases are named by their commit; the repository holds no tags. Release
 1.0 is commit 2dea65c (run 12).
 
-Release 1.1 is not signed off. Run 15 is `make signoff` from an empty
-`build/` (commit 35b4938 for the ECO, release 1.0 rebuilt to a routed DEF
-equal to run 12's): it signed release 1.0 off again (SIGNOFF PASS) and ended
-the ECO's sign-off run in SIGNOFF OPEN, with 27 checks passed, setup, hold,
-slew, frozen layout, DRC and LVS among them. Two items stand in
-`signoff/pending` with their figures, and one own script fails:
+Release 1.1 is not signed off. Run 16 is `make signoff SIGNOFF_ARGS=--record`
+from an empty `build/` at commit bd90e93 (`runs/16_ecc_log_status.rst`). It
+rebuilt release 1.0 to a routed DEF equal to run 12's and signed it off
+again (SIGNOFF PASS), and ended the ECO's sign-off run in SIGNOFF OPEN, with
+27 checks passed, setup, hold, slew, frozen layout, DRC, LVS, bench,
+coverage and mutants among them. Two items stand in `signoff/pending` with
+their figures, and two own scripts fail on the ECO's database:
 
-- **Equivalence** (a tool item): `signoff` 1.6d leaves 627 of 8,476
-  registers undecided (570 in run 14), all in the state stores' SEC-DED
-  cones, which the resynthesis of the patched RTL builds differently from
-  release 1.0's netlist. The own stand-in (`make ecc-equiv-standin`) proves
-  the next states of all 3,074 store registers equal, and fails on its bad
-  case.
-- **`nets_rerouted`:** 21,463 against a bound of 1,760, because the ECO
-  still routes every signal net again. Three routes of the changed nets
-  alone missed (runs 13, 14 and 15); the last had 24 markers left after ten
-  router iterations and was stopped (`runs/15_ecc_log_route.rst`).
-- **RC correlation on the ECO's wires** (own script): 5.38% on M7
+- **Equivalence** (a tool item): `signoff` 1.6d leaves 143 of 8,476
+  registers undecided, all in the state stores' SEC-DED cones, which the
+  resynthesis of the patched RTL builds differently from release 1.0's
+  netlist. The own stand-in (`make ecc-equiv-standin`) proves the next
+  states of all 3,074 store registers equal, and fails on its bad case.
+- **`nets_rerouted`:** 21,946 against a bound of 1,737, because the ECO
+  routes every signal net again. Three routes of the changed nets alone
+  missed (runs 13, 14 and 15).
+- **RC correlation on the ECO's wires** (own script): 5.25% on M7
   capacitance against 5%, since the ECO routes every net again with
   release 1.0's RC table.
+- **Slack correlation on the ECO's global route** (own script): 34.9 ps at
+  the 95th percentile against 30 ps (release 1.0's is 29.1 ps).
 
-The four-state reset script now runs on the patched RTL, whose top declares
-the log's row input ahead of its use, and passes. The other own scripts
-passed on both databases, and `make check-views` passed on the views of
-release 1.1 and caught 17 of 17 bad views. Because of the RC correlation,
-`make signoff` ended with exit status 2, after 154 minutes for the ECO's
-part. Release 1.0 (commit
-2dea65c, run 12) remains the signed-off block.
+The other own scripts passed on both databases, and `make check-views`
+passed on the views of release 1.1 and caught 17 of 17 bad views. `make
+signoff` ended with exit status 2 after 163 minutes, 93 of them for the
+ECO's part. Release 1.0 (commit 2dea65c, run 12) remains the signed-off
+block.
 
-The worst setup path is now the fetch response into `rsp_data[12]`, a
-release 1.0 path that the log's AND-OR lengthened, at +48.5 ps. The log's
-synchronous clear from the `clk` reset synchroniser is at +68.3 ps (a query
-of run 15's database), above release 1.0's worst path (+65.9 ps, the
-configuration port's counters), so the new registers' reset is not the
-worst path.
+The worst setup path is now one of the change: from the `clk` reset
+synchroniser through release 1.0's reset buffers, the next value of
+`u_control.segment_completed`, its tap buffer and the failing-slice hold
+into `u_control.fail_slices[6]`, at +12.5 ps. Before the ECO's VT stage
+the change's worst path stood at -0.9 ps on the flow's extraction; the
+stage gave three of its cells, the tap buffer of `segment_completed`'s next
+value among them, their SLVT twins.
 
-`signoff run signoff/sisteron_lbist_ecc_log.toml --release` was last run
-on run 14's build, where it ended in SIGNOFF FAIL on the two open items,
-with the record check passing (17 of 17 figures within 2% of
-`runs/signoff.csv`).
+`signoff run signoff/sisteron_lbist_ecc_log.toml --release` on run 16's
+build, at commit bbb2d26, ended in SIGNOFF FAIL on the two open items
+(equivalence, with the same 143 registers undecided, and
+`nets_rerouted`), with the record check passing (17 of 17 figures within 2%
+of `runs/signoff.csv`).
 
 ### Hand-off views
 
@@ -121,38 +130,42 @@ the integration notes (`doc/integration.rst`, section 10) describe them.
 
 The table gives each target of the specification against the figures of
 release 1.0's release run (run 12, commit 2dea65c) and of release 1.1's
-run from an empty `build/` (run 15, commit 35b4938), whose release 1.0
-figures equal run 12's. Figures that rest on the typical-only fakeram views (power, IR
-drop, SRAM paths) are estimates.
+run from an empty `build/` (run 16, commit bd90e93), whose release 1.0
+figures equal run 12's. Figures that rest on the typical-only fakeram views
+(power, IR drop, SRAM paths) are estimates.
 
-| Target | Limit | Release 1.0, run 12 | Release 1.1, run 15 | State of 1.1 |
+| Target | Limit | Release 1.0, run 12 | Release 1.1, run 16 | State of 1.1 |
 |---|---|---|---|---|
-| Setup at SS, 0.909 ns, func | >= 0 | +65.9 ps | +48.5 ps | met |
-| Setup in shift, 10 ns | >= 0 | +4,614.1 ps | +4,612.0 ps | met |
-| Hold at SS, TT and FF | >= 0 | +26.3 / +13.9 / +5.0 ps | +24.8 / +13.8 / +5.3 ps | met |
-| Slew, capacitance, fanout | Liberty limits | 0 pins over | 0 pins over (worst slew 0.276 ns) | met |
+| Setup at SS, 0.909 ns, func | >= 0 | +65.9 ps | +12.5 ps | met |
+| Setup in shift, 10 ns | >= 0 | +4,614.1 ps | +4,613.4 ps | met |
+| Hold at SS, TT and FF | >= 0 | +26.3 / +13.9 / +5.0 ps | +24.7 / +13.8 / +4.6 ps | met |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over | 0 pins over (worst slew 0.270 ns) | met |
 | Segment of 128 patterns | <= 34,000 cycles | 33,449 | 33,449 | met |
-| Instances | about 50,000 | 48,158 cells, 8,337 registers | 49,225 cells, 8,473 registers | met |
+| Instances | about 50,000 | 48,158 cells, 8,337 registers | 49,255 cells, 8,473 registers | met |
 | Outline, pins, pin order, placement | release 1.0's, frozen | -- | unchanged, no start cell moved | met |
-| Cells added by the ECO | <= 1,199 | -- | 1,067 | met |
-| Nets routed again by the ECO | <= 1,760 | -- | 21,463 | open |
+| Cells added by the ECO | <= 1,159 | -- | 1,097 | met |
+| Nets routed again by the ECO | <= 1,737 | -- | 21,946 | open |
 | Block scan chains | <= 400 flops | 32 chains, longest 300 | 32 chains, longest 300 | met |
 | Static IR drop, block share | <= 1% per rail (7 mV) of the 3% | 0.69% (estimate) | 0.69% (estimate) | met |
 | Power on the workload | reported | 50.5 mW (estimate) | 50.8 mW (estimate) | -- |
 | DRC, LVS, routing | no marker | 0 markers, LVS clean | 0 markers, LVS clean | met |
-| Equivalence with the (resynthesised) RTL | proved | proved | 627 registers undecided by `signoff`; proved by the own stand-in | open (tool) |
+| Equivalence with the (resynthesised) RTL | proved | proved | 143 registers undecided by `signoff`; proved by the own stand-in | open (tool) |
 | Line and branch coverage | >= 90% | 99.3% lines, 98.0% branches | 99.4% lines, 98.1% branches | met |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | met |
-| RC correlation, M2 to M7 | within 5% | 1.32% | 5.38% (M7 capacitance) | open |
+| RC correlation, M2 to M7 | within 5% | 1.32% | 5.25% (M7 capacitance) | open |
+| Slack correlation, 95th pct of 2,000 worst | within 30 ps | 29.1 ps | 34.9 ps (the ECO's global route) | open |
 | Four-state reset, RTL and netlist | no unknown control output | 0, 0 | 0, 0 | met |
 | Equivalence stand-in, state-store registers | all proved | -- | 3,074 of 3,074 | met |
-| Slack correlation, 95th pct of 2,000 worst | within 30 ps | 29.1 ps | release 1.0's (no global route of the block) | -- |
 
-Run 12's figures of the other targets (port-register clock spread 22.3 ps,
-starting utilisation 52.03%, outline 235.44 x 117.72 um, SLVT share 0.34%,
-no signal in the 25 M7 channels) are in `runs/12_release.rst`; the ECO
-changed no pin, channel or outline. Run 15's own scripts on the ECO's
-database are in `runs/15_ecc_log_route.rst`.
+The bound on added cells is derived in `runs/16_ecc_log_status.rst`
+(section Checks restored): the cells mapped from the change, a tap buffer
+for each bit that it reads, a scan-input and at most one scan-enable buffer
+for each new register, and a repair allowance of a tenth of the mapped
+cells. Run 12's figures of the other targets (port-register clock spread
+22.3 ps, starting utilisation 52.03%, outline 235.44 x 117.72 um, SLVT
+share 0.34%, no signal in the 25 M7 channels) are in `runs/12_release.rst`;
+the ECO changed no pin, channel or outline. Run 16's own scripts on the
+ECO's database are in `runs/16_ecc_log_status.rst`.
 
 Only a whole `signoff` run that ends in SIGNOFF PASS signs a database off,
 and the block is closed when the project's own scripts pass as well. The
@@ -163,14 +176,14 @@ above the block's M9 pins takes the rest (specification, section 8).
 
 | Command | What it does |
 |---|---|
-| `make ci` (`make -j2 ci`) | the test command: model self-test, `signoff` on the sources of release 1.0 and of the ECO's patched copy (lock, design, bench, mutants), the ECC_LOG unit bench with its bad copies, the flow through placement with its checks, and early sign-off of the placed database |
+| `make ci` (`make -j2 ci`) | the test command: model self-test, `signoff` on the sources of release 1.0 and of the ECO's patched copy (lock, design, bench, coverage, mutants), the ECC_LOG unit bench with its bad copies, the flow through placement with its checks, and early sign-off of the placed database |
 | `make synth`, `make floorplan`, `make place` | flow stages; each saves its database under `build/flow/` |
 | `make cts`, `make route`, `make final`, `make gds`, `make eco` | back-end stages of release 1.0 and its hold and slew ECO |
-| `make ecc-source`, `make ecc-synth`, `make ecc-eco` | the patched copy of the sources, its synthesis (the reference of the ECO's equivalence check) and the ECC_LOG ECO on release 1.0's database (flow variant `ecc_log`; `ECC_ROUTE_METHOD=changed` tries the route of the changed nets alone) |
+| `make ecc-source`, `make ecc-synth`, `make ecc-eco` | the patched copy of the sources, its synthesis (the reference of the ECO's equivalence check) and the ECC_LOG ECO on release 1.0's database (flow variant `ecc_log`) |
 | `make ecc-unit`, `make ecc-equiv-standin`, `make ecc-own-checks` | the ECC_LOG unit bench, the stand-in proof of the state stores' registers with its bad case, and the project's own scripts on the ECO's database with the views of release 1.1 |
 | `make views`, `make check-views`, `make check-views-cases` | the hand-off views, their check against the sign-off run in `build/signoff/`, and the check failing on each bad view |
 | `make cases` | regenerates the bench's configuration and expectation files from the reference model |
-| `make signoff` | release 1.0 to GDS and its `signoff` run, the ECO and its `signoff` run (`signoff/sisteron_lbist_ecc_log.toml`), and the project's own scripts on both databases (four-state reset, scan shift through every chain, SLVT share, RC correlation, port-register clock report, floorplan; the slack correlation on release 1.0's global route; the views on the ECO's); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | release 1.0 to GDS and its `signoff` run, the ECO and its `signoff` run (`signoff/sisteron_lbist_ecc_log.toml`), and the project's own scripts on both databases (four-state reset, scan shift through every chain, SLVT share, RC correlation, port-register clock report, floorplan, and the slack correlation on each database's last global route against its sign-off run; the views on the ECO's); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 `build/` holds every generated file and is never committed.
 
