@@ -202,7 +202,8 @@ correlation 29.1 ps, SLVT share 0.34%). The ECO's run:
 Lock, design, RTL, size, structure, crossings, frozen, placement, macros,
 grid, routing, power, IR, LVS, corners, parasitics, slack, clocks,
 electrical, SDC, constrained and exceptions passed as well. Of the goals,
-``cells_added`` is 1,097 against 1,159 and ``cells_moved`` 0.
+``cells_added`` is 1,097 against 1,159, which is under the 1,131 of the
+change without the mend as well, and ``cells_moved`` 0.
 
 =====================================  ==============  ==============  ==============
 Figure                                 Run 12          Run 15          Run 16
