@@ -170,7 +170,21 @@ early: $(RESULTS)/3_place.odb
 # Continuous integration (the README's test command)
 # ============================================================================
 # The sources and the flow are independent: make -j2 ci runs them side by side.
-ci: model-check sources ecc-sources ecc-unit place-checks place-checks-cases check-floorplan check-floorplan-cases early
+ci: model-check sources ecc-sources ecc-unit four-state-rtl place-checks place-checks-cases check-floorplan check-floorplan-cases early
+
+# The four-state reset run on the RTL of release 1.0 and on the ECO's patched
+# copy: the bench runs two-state, so only this run sees a register that
+# reset leaves unknown. Its bad case, a top whose status and ring valid have
+# no reset, must fail.
+.PHONY: four-state-rtl
+four-state-rtl: $(ECC_STAMP)
+	scripts/four_state_reset.sh
+	DESIGN_JSON=$(ECC_JSON) scripts/four_state_reset.sh
+	@if scripts/four_state_reset.sh tests/cases/checks/four_state_unreset.v > $(BUILD_DIR)/four_state_case.log 2>&1; \
+	then echo "not caught: four_state_unreset.v"; exit 1; fi; \
+	errors=$$(sed -n 's/^FIGURE four_state_reset_errors_netlist \([1-9][0-9]*\)$$/\1/p' $(BUILD_DIR)/four_state_case.log); \
+	if [ -z "$$errors" ]; then tail -5 $(BUILD_DIR)/four_state_case.log; echo "four_state_unreset.v did not run"; exit 1; fi; \
+	echo "caught: four_state_unreset.v ($$errors samples unknown or wrong)"
 
 # ============================================================================
 # Whole sign-off: every stage to GDS, the signoff command and own scripts

@@ -760,8 +760,9 @@ Run                         What it checks
 ==========================  ====================================================
 ``+test=workload``          full 128-pattern segment, signatures and restored
                             state, segment length, activity for power
-``+test=reset_core``        ``rst_n`` alone in mid-segment and mid-ring-write,
-                            with valid and ready both high
+``+test=reset_core``        ``rst_n`` alone in mid-segment, while a report
+                            waits for its transfer and mid-ring-write, with
+                            valid and ready both high
 ``+test=reset_ring``        ``ring_rst_n`` alone mid-write, and in a packet
                             for a later stop that keeps arriving after the
                             release, then every configuration row read back
@@ -822,6 +823,7 @@ off only when one ``make signoff`` run from a clean checkout gives SIGNOFF
 PASS and the project's own scripts pass. Until then every miss stands in
 ``signoff/pending`` with its figure.
 
-On every landing, CI runs ``signoff run --only lock,design,bench``, the flow
-through global placement, ``signoff run --early`` on the placed database and
-the floorplan and scan check of section 11.
+On every landing, CI runs ``signoff run --only lock,design,bench``, the
+four-state reset run on the RTL, the flow through global placement,
+``signoff run --early`` on the placed database and the floorplan and scan
+check of section 11.

@@ -767,8 +767,59 @@ module tb_sisteron_lbist;
   endtask
 
   // --------------------------------------------------------------------------
-  // reset_core: rst_n alone in each phase of a segment and in a ring write
+  // reset_core: rst_n alone in each phase of a segment, while a report waits
+  // for its transfer and in a ring write
   // --------------------------------------------------------------------------
+
+  // rst_n alone while the not-armed status waits on hs_done for a core that
+  // holds hs_done_ready low. rst_n abandons the report, and hs_done_status is
+  // 0 from edge 3 of the reset on (interface specification, section 7.1): the
+  // monitor checks it from that edge in reset and while idle after the
+  // release, and this task four edges into the reset and after the release.
+  // The abandoned report is never counted as transferred.
+  task automatic core_reset_in_report(input string label, input bit clock_stopped);
+    int delay;
+    int reports;
+    int bound;
+
+    write_control(1'b0);
+    delay = done_delay;
+    done_delay = 1000;
+    reports = u_monitor.reports;
+    request_wanted = 1;
+    bound = 0;
+    while (hs_done_valid !== 1'b1 && bound < 100) begin
+      @(posedge clk);
+      bound++;
+    end
+    request_wanted = 0;
+    if (hs_done_valid !== 1'b1)
+      fail($sformatf("%s: no report within 100 edges of the request", label));
+    wait_clk(6);
+    if (hs_done_valid !== 1'b1 || hs_done_status !== 4'b1000)
+      fail($sformatf("%s: report not held before the reset: valid %b status %b", label, hs_done_valid,
+                     hs_done_status));
+    if (clock_stopped)
+      stop_clk();
+    #0.3;
+    assert_rst();
+    #0.05;
+    check_outputs_idle(label);
+    if (clock_stopped)
+      start_clk();
+    wait_clk(4);
+    if (hs_done_status !== 4'b0000)
+      fail($sformatf("%s: hs_done_status %b four edges into the reset, expected 0000", label, hs_done_status));
+    release_rst();
+    done_delay = delay;
+    if (hs_done_valid !== 1'b0 || hs_done_status !== 4'b0000)
+      fail($sformatf("%s: report after the release: valid %b status %b", label, hs_done_valid, hs_done_status));
+    if (u_monitor.reports != reports)
+      fail($sformatf("%s: the abandoned report counted as transferred", label));
+
+    not_armed_request({label, ", not armed after reset"});
+    check_cleared_registers();
+  endtask
 
   task automatic core_reset_in_segment(input string label, input longint position, input bit clock_stopped);
     logic       not_ready;
@@ -887,6 +938,10 @@ module tb_sisteron_lbist;
     check_row(203);
     check_row(200);
     check_row(201);
+
+    // While a not-armed report waits for the core
+    core_reset_in_report("reset while a report waits", 0);
+    core_reset_in_report("reset while a report waits, clk stopped", 1);
   endtask
 
   // --------------------------------------------------------------------------

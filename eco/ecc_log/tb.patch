@@ -243,7 +243,7 @@ index 5863a5b..f33c84f 100644
  
    task automatic complete_report();
 diff --git a/tb/tb_sisteron_lbist.sv b/tb/tb_sisteron_lbist.sv
-index ae618c7..22970e4 100644
+index c50a474..0574602 100644
 --- a/tb/tb_sisteron_lbist.sv
 +++ b/tb/tb_sisteron_lbist.sv
 @@ -19,7 +19,8 @@ module tb_sisteron_lbist;
@@ -333,7 +333,7 @@ index ae618c7..22970e4 100644
      load_refused = 0;
      completed_segments = 0;
      last_status = 4'h0;
-@@ -803,6 +848,34 @@ module tb_sisteron_lbist;
+@@ -854,6 +899,34 @@ module tb_sisteron_lbist;
      armed_segment({label, ", segment after reset"}, case_expect);
    endtask
  
@@ -368,7 +368,7 @@ index ae618c7..22970e4 100644
    task automatic run_reset_core();
      logic [127:0] first;
      logic [127:0] second;
-@@ -821,6 +894,12 @@ module tb_sisteron_lbist;
+@@ -872,6 +945,12 @@ module tb_sisteron_lbist;
      core_reset_in_segment("reset in restore, clk stopped", position_restore(), 1);
      u_ring.saturate = 0;
  
@@ -381,7 +381,7 @@ index ae618c7..22970e4 100644
      // In the middle of a write: its last flit meets the crossing in reset
      first = row_value();
      second = row_value();
-@@ -1102,6 +1181,7 @@ module tb_sisteron_lbist;
+@@ -1157,6 +1236,7 @@ module tb_sisteron_lbist;
    endtask
  
    task automatic run_reset_ring();
@@ -389,7 +389,7 @@ index ae618c7..22970e4 100644
      logic [127:0] first;
      logic [127:0] second;
      logic [127:0] data;
-@@ -1124,6 +1204,17 @@ module tb_sisteron_lbist;
+@@ -1179,6 +1259,17 @@ module tb_sisteron_lbist;
      check_register(REG_XING_DROP, '0);
      u_ring.saturate = 0;
  
@@ -407,7 +407,7 @@ index ae618c7..22970e4 100644
      // One ring_clk cycle after the last flit of a write
      first = row_value();
      second = row_value();
-@@ -1185,13 +1276,14 @@ module tb_sisteron_lbist;
+@@ -1240,13 +1331,14 @@ module tb_sisteron_lbist;
  
    // rst_n released just after ring edge 'release_edge'; the request's last flit comes at edge 'last'
    task automatic ring_request_after_rst(input bit is_write, input longint last, input int row,
@@ -423,7 +423,7 @@ index ae618c7..22970e4 100644
      bit lost;
      int drops;
  
-@@ -1201,9 +1293,9 @@ module tb_sisteron_lbist;
+@@ -1256,9 +1348,9 @@ module tb_sisteron_lbist;
      first_flit = release_edge + last - flits + 1;
      assert_rst();
      if (is_write)
@@ -435,7 +435,7 @@ index ae618c7..22970e4 100644
      ring_wait_until(release_edge);
      rst_n = 1'b1;
      drops = u_ring.drops_min;
-@@ -1213,20 +1305,25 @@ module tb_sisteron_lbist;
+@@ -1268,20 +1360,25 @@ module tb_sisteron_lbist;
                       release_edge + last));
      wait_clk(6);
  
@@ -464,7 +464,7 @@ index ae618c7..22970e4 100644
        else if (last < RING_REQUEST_EDGE && !not_ready)
          fail($sformatf("fetch ending at edge %0d after the rst_n release was answered", last));
      end
-@@ -1235,6 +1332,41 @@ module tb_sisteron_lbist;
+@@ -1290,6 +1387,41 @@ module tb_sisteron_lbist;
                       drops + (last < RING_REQUEST_EDGE ? 1 : 0)));
    endtask
  
@@ -506,7 +506,7 @@ index ae618c7..22970e4 100644
    task automatic run_first_access();
      longint release_edge;
      longint clk_release;
-@@ -1314,6 +1446,21 @@ module tb_sisteron_lbist;
+@@ -1369,6 +1501,21 @@ module tb_sisteron_lbist;
      shadow_known[223] = 1;
      check_row(223);
  
@@ -528,7 +528,7 @@ index ae618c7..22970e4 100644
      write_control(1'b1);
      armed_segment("segment after the first accesses", case_expect);
    endtask
-@@ -1693,14 +1840,11 @@ module tb_sisteron_lbist;
+@@ -1748,14 +1895,11 @@ module tb_sisteron_lbist;
    // ecc: single and double errors through ECC_INJECT
    // --------------------------------------------------------------------------
  
@@ -547,7 +547,7 @@ index ae618c7..22970e4 100644
  
      value = '0;
      value[0] = 1'b1;
-@@ -1712,30 +1856,42 @@ module tb_sisteron_lbist;
+@@ -1767,30 +1911,42 @@ module tb_sisteron_lbist;
      write_register(REG_ECC_INJECT, value);
      check_register(REG_ECC_INJECT, value);
  
@@ -598,7 +598,7 @@ index ae618c7..22970e4 100644
    endtask
  
    // Every bit number 0 to 127 as bit_a and as bit_b, in both halves of every
-@@ -1778,7 +1934,16 @@ module tb_sisteron_lbist;
+@@ -1833,7 +1989,16 @@ module tb_sisteron_lbist;
          ecc_corrected++;
        if (inverted == 2)
          ecc_uncorrectable++;
@@ -615,7 +615,7 @@ index ae618c7..22970e4 100644
      always_ready = 0;
      completed_segments += 1024;
      last_status = u_monitor.report_status;
-@@ -1787,15 +1952,91 @@ module tb_sisteron_lbist;
+@@ -1842,15 +2007,91 @@ module tb_sisteron_lbist;
      check_status_register();
    endtask
  
@@ -709,7 +709,7 @@ index ae618c7..22970e4 100644
      ecc_segment("error in a row above L", 40, 1, 12, 13, 1);
      ecc_segment("error in row 65, above L", 65, 4, 12, 13, 1);
      ecc_segment("error in row 130, above L", 130, 6, 20, 0, 0);
-@@ -1803,6 +2044,8 @@ module tb_sisteron_lbist;
+@@ -1858,6 +2099,8 @@ module tb_sisteron_lbist;
      write_register(REG_ECC_INJECT, '0);
      check_register(REG_ECC_INJECT, '0);
      armed_segment("no injection", case_expect);
@@ -718,7 +718,7 @@ index ae618c7..22970e4 100644
      ecc_sweep();
    endtask
  
-@@ -2106,6 +2349,7 @@ module tb_sisteron_lbist;
+@@ -2161,6 +2404,7 @@ module tb_sisteron_lbist;
    // --------------------------------------------------------------------------
  
    task automatic run_not_armed();
@@ -726,7 +726,7 @@ index ae618c7..22970e4 100644
      logic [127:0] data;
  
      startup();
-@@ -2134,6 +2378,24 @@ module tb_sisteron_lbist;
+@@ -2189,6 +2433,24 @@ module tb_sisteron_lbist;
          fail($sformatf("SIGNATURE_%0d changed by a not-armed request: %h", s, data));
      end
      check_status_register();

@@ -176,7 +176,7 @@ above the block's M9 pins takes the rest (specification, section 8).
 
 | Command | What it does |
 |---|---|
-| `make ci` (`make -j2 ci`) | the test command: model self-test, `signoff` on the sources of release 1.0 and of the ECO's patched copy (lock, design, bench, coverage, mutants), the ECC_LOG unit bench with its bad copies, the flow through placement with its checks, and early sign-off of the placed database |
+| `make ci` (`make -j2 ci`) | the test command: model self-test, `signoff` on the sources of release 1.0 and of the ECO's patched copy (lock, design, bench, coverage, mutants), the ECC_LOG unit bench with its bad copies, the four-state reset run on the RTL of both releases with its bad case (`make four-state-rtl`), the flow through placement with its checks, and early sign-off of the placed database |
 | `make synth`, `make floorplan`, `make place` | flow stages; each saves its database under `build/flow/` |
 | `make cts`, `make route`, `make final`, `make gds`, `make eco` | back-end stages of release 1.0 and its hold and slew ECO |
 | `make ecc-source`, `make ecc-synth`, `make ecc-eco` | the patched copy of the sources, its synthesis (the reference of the ECO's equivalence check) and the ECC_LOG ECO on release 1.0's database (flow variant `ecc_log`) |
