@@ -32,6 +32,7 @@ Run   Commit   Stage reached    WNS (ps)  TNS      Hold    Overflow  DRC    Area
 14    f15c580  make signoff     +15.1     0        +4.5    0         0      7,142
 15    35b4938  make signoff     +48.5     0        +5.3    0         0      7,143
 16    bd90e93  make signoff     +12.5     0        +4.6    0         0      7,144
+17    9aeb3fa  make signoff     +12.5     0        +4.6    0         0      7,144
 ====  =======  ===============  ========  =======  ======  ========  =====  ==========
 
 Run 06 rebuilt the frozen RTL on the current flow to measure the RC table
@@ -59,7 +60,14 @@ and a 100 ps repair margin; a route of the changed nets alone was tried in
 it and stopped. Run 16 is ``make signoff`` of both configurations from an
 empty ``build/``, with the failing slices of STATUS kept through a
 not-armed report, a 20 ps hold margin and the VT stage after the route; it
-measures the slack correlation on the ECO's own global route. Run 03a was the scratch build of the back-end scripts on the placement of
+measures the slack correlation on the ECO's own global route. Run 17 is ``make signoff`` of both configurations from an empty
+``build/`` at commit 9aeb3fa, whose only change is the bench's reset of a
+waiting report in ``reset_core``. Release 1.0's routed DEF equals run 12's
+(SHA-256 5cfbe526...8358), its run gives SIGNOFF PASS with the gate-level
+runs 24 of 24, and the ECO's sign-off run gives SIGNOFF OPEN on the same two
+pending items and figures as run 16, with its gate-level runs 24 of 24; the
+own RC and slack correlations on the ECO fail as in run 16 (5.25%, 34.9 ps).
+Run 03a was the scratch build of the back-end scripts on the placement of
 run 02b, before the scan enable bound; run 03b is the main build on the
 frozen RTL. Hold in run 03b is the flow's figure at SS and in run 04 sign-off's
 worst over all corners (FF).
